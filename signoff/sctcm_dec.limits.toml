@@ -63,3 +63,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 9600
+
+# outline at RTL freeze: the 1.5:1 die that 52% starting utilization gives
+# for the frozen RTL (2,187.36 x 1,458.24 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3190000
