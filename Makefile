@@ -90,4 +90,5 @@ ci: check
 clean:
 	rm -rf $(FLOW_OUT)
 include flow/backend.mk
+include flow/eco.mk
 include flow/test.mk

@@ -1,20 +1,23 @@
 # Clock tree check of sctcm_dec
 
 set usage {usage: CLOCK_DB=DB.odb CORNER=slow|typical|fast MODE=func|shift [SPEF=FILE.spef] [SDC=FILE.sdc]
-       openroad -exit -no_init -no_splash -threads 4 checks/clock_tree.tcl
+       [CLOCK_WORK=FOLDER] openroad -exit -no_init -no_splash -threads 4 checks/clock_tree.tcl
 
 Reads the database with the kit's Liberty of one corner and constraints/MODE.sdc
 (or SDC) with clocks propagated, and measures the dec_clk tree from its port to
-every sink: flip-flop and clock-gate clock pins and SRAM clock pins. Insertion is the
+every sink: flip-flop clock pins and SRAM clock pins. A clock gate is a node of the
+tree, so its clock pin is listed for information and not judged. Insertion is the
 late rising arrival at a sink, with the SDC's derates. It fails above 3.0 ns of
 insertion or 0.6 ns of skew, on a symbol or extrinsic bank behind a clock gate,
 on a window bank behind another worker's gate, and on any pin of the dec_clk or
 hclk tree whose slew is over a set_max_transition -clock_path limit of the SDC.
 
 Parasitics come from SPEF if given, else from OpenRCX on a routed database,
-else from placement estimates. Work files go to build/checks/clock_tree/.
+else from placement estimates. Work files go to CLOCK_WORK, by default
+build/checks/clock_tree/, with one SPEF for each database path.
 
 Seen to fail:
+  on the routed database of pass 2 (slow: skew 1.001 ns over flip-flops and SRAMs),
   on a quick stock tree over the placed design (slow: insertion 5.019 ns, skew 3.425 ns),
   on a quick tree over an earlier netlist with a copy of the shift constraints that limits
   clock-path slew to 0.2 ns (224 pins over), and with a symbol bank moved behind a worker's gate,
@@ -54,6 +57,9 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set root [file normalize [file join [file dirname [info script]] ..]]
 set work $root/build/checks/clock_tree
+if {[info exists ::env(CLOCK_WORK)] && $::env(CLOCK_WORK) ne ""} {
+  set work [file normalize $::env(CLOCK_WORK)]
+}
 file mkdir $work
 
 if {![file exists $database]} {
@@ -142,7 +148,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   run read_spef $::env(SPEF)
   puts "$check: parasitics from $::env(SPEF)"
 } elseif {$routed} {
-  set spef $work/[file rootname [file tail $database]].spef
+  # Name the SPEF after the whole path, because every pass writes a final.odb.
+  set spef_name [string map {/ _} [string trimleft [file rootname [file normalize $database]] /]]
+  set spef $work/$spef_name.spef
   if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
     run define_process_corner -ext_model_index 0 X
     run extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
@@ -223,11 +231,9 @@ proc pin_value {pin property} {
   return $value
 }
 
-# Measure dec_clk insertion and skew over every sink
+# Measure dec_clk insertion and skew over flip-flop and SRAM clock pins
+# Clock-gate clock pins are arrivals inside the tree, so they are listed but not judged.
 lassign [walk_tree dec_clk] sinks tree_pins buffers
-if {[llength $sinks] == 0} {
-  fail "dec_clk reaches no sink"
-}
 set kinds [dict create flop 0 gate 0 sram 0]
 set arrivals [dict create]
 set total 0.0
@@ -238,6 +244,7 @@ foreach sink $sinks {
   dict incr kinds $kind
   set arrival [pin_value $pin arrival_max_rise]
   dict lappend arrivals $kind $arrival
+  if {$kind eq "gate"} continue
   set total [expr {$total + $arrival}]
   if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
     set earliest [list $pin $arrival]
@@ -246,17 +253,30 @@ foreach sink $sinks {
     set latest [list $pin $arrival]
   }
 }
-set mean [expr {$total / [llength $sinks]}]
+set sink_count [expr {[dict get $kinds flop] + [dict get $kinds sram]}]
+if {$sink_count == 0} {
+  fail "dec_clk reaches no flip-flop or SRAM clock pin"
+}
+set mean [expr {$total / $sink_count}]
 set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
-puts [format "%s: dec_clk sinks %d (flip-flops %d, clock gates %d, SRAM clock pins %d)" $check \
-  [llength $sinks] [dict get $kinds flop] [dict get $kinds gate] [dict get $kinds sram]]
+puts [format "%s: dec_clk sinks %d (flip-flops %d, SRAM clock pins %d)" $check \
+  $sink_count [dict get $kinds flop] [dict get $kinds sram]]
 puts [format "%s: dec_clk insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns" $check \
   [lindex $earliest 1] $mean [lindex $latest 1] $skew]
-foreach {kind label} {flop flip-flops gate "clock gates" sram "SRAM clock pins"} {
+foreach {kind label} {flop flip-flops sram "SRAM clock pins" gate "clock gates"} {
   if {![dict exists $arrivals $kind]} continue
   set values [lsort -real [dict get $arrivals $kind]]
-  puts [format "%s:   %-15s %5d  insertion %.3f to %.3f ns" $check $label [llength $values] \
-    [lindex $values 0] [lindex $values end]]
+  set note [expr {$kind eq "gate" ? "  (tree nodes, not judged)" : ""}]
+  puts [format "%s:   %-15s %5d  insertion %.3f to %.3f ns%s" $check $label [llength $values] \
+    [lindex $values 0] [lindex $values end] $note]
+}
+
+# List each clock gate's arrival
+foreach sink $sinks {
+  lassign $sink pin kind gate
+  if {$kind ne "gate"} continue
+  set above [expr {$gate eq "" ? "" : ", below gate $gate"}]
+  puts [format "%s: clock gate %s arrival %.3f ns%s" $check $pin [pin_value $pin arrival_max_rise] $above]
 }
 puts "$check: earliest sink [lindex $earliest 0]"
 puts "$check: worst sink [lindex $latest 0]"

@@ -39,7 +39,7 @@ $(FLOW_OUT)/finish.inputs: flow/finish.tcl $(COMMON) $(FLOW_OUT)/8_2_drt.odb FOR
 $(FLOW_OUT)/gds.inputs: $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(STREAM_LEFS) $(STREAM_GDS) $(FLOW_OUT)/final.def FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(FLOW_OUT)/views.inputs: flow/views.tcl $(COMMON) $(MODE_SDC) $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds FORCE
+$(FLOW_OUT)/views.inputs: flow/views.tcl checks/views_readback.tcl $(COMMON) $(MODE_SDC) $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 # stages
@@ -77,4 +77,5 @@ $(VIEWS_OUT)/views.done: $(FLOW_OUT)/views.inputs
 	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_OUT)/views_shift.log
 	cp $(FLOW_OUT)/final.gds $(VIEWS_OUT)/sctcm_dec.gds
 	cp $(FLOW_OUT)/final.v $(VIEWS_OUT)/sctcm_dec.v
+	VIEWS_DIR=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_OUT)/readback $(OPENROAD) checks/views_readback.tcl 2>&1 | tee $(VIEWS_OUT)/readback.log
 	touch $@

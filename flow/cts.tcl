@@ -189,11 +189,11 @@ proc crosses_macro {x y centre_y} {
   return 0
 }
 
-# Split points into groups of about size points, eight at most, by k-means, started from
+# Split points into groups of about size points, at most limit, by k-means, started from
 # points spread along the longer side. Vertical distance counts twice, and a macro in between
 # adds a millimetre, so that no tap has sinks on both sides of a macro row.
-proc split_points {points size} {
-  set count [expr {min(8, int(ceil(double([llength $points]) / $size)))}]
+proc split_points {points size limit} {
+  set count [expr {min($limit, int(ceil(double([llength $points]) / $size)))}]
   if {$count <= 1} {
     return [list [lsort -integer [lsearch -all $points *]]]
   }
@@ -357,10 +357,11 @@ dict for {domain source} $sources {
 # Split each domain into taps of about tap_size sinks, each a buffer at the centroid of its
 # sinks, fed from the domain source. The tool then builds a compact leaf tree below each tap.
 set tap_size 250
+set tap_limit 8
 set taps [dict create]
 dict for {domain sinks} $domains {
   lassign [dict get $sources $domain] source_x source_y - source_net
-  set groups [split_points [lmap iterm $sinks {pin_xy $iterm}] $tap_size]
+  set groups [split_points [lmap iterm $sinks {pin_xy $iterm}] $tap_size $tap_limit]
   set index 0
   foreach group $groups {
     set members [lmap position $group {lindex $sinks $position}]
@@ -412,8 +413,11 @@ clock_tree_synthesis -clk_nets $leaf_nets \
   -distance_between_buffers 250 -dont_use_dummy_load -apply_ndr none
 
 # Move each new tree buffer that the tool dropped off the rows (on a macro or in its halo) or
-# into rows that are already full to the nearest row with a little room. Left to the legalizer,
-# such buffers push registers hundreds of microns along the pin channels and across the banks.
+# into rows that are already full to the nearest row with a little room, if there is one within
+# leaf_reach, otherwise to the nearest row whatever its fill. Left to the legalizer, buffers dropped on full rows
+# push registers hundreds of microns along the pin channels and across the banks, and moved
+# further than a cluster's size they delay their registers.
+set leaf_reach 60.0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
@@ -421,8 +425,11 @@ foreach inst [$block getInsts] {
   set y [microns $y]
   set width [microns [[$inst getMaster] getWidth]]
   lassign [row_point $x $y $width 1.0] row_x row_y
-  if {abs($row_x - $x) + abs($row_y - $y) > 1.0 || [bin_fill $x $y] > 0.9} {
+  lassign [row_point $x $y $width 0.9] room_x room_y
+  if {abs($room_x - $x) + abs($room_y - $y) <= $leaf_reach} {
     put_clock_cell $inst $x $y 0.9
+  } elseif {abs($row_x - $x) + abs($row_y - $y) > 1.0} {
+    put_clock_cell $inst $x $y 100.0
   } else {
     dict incr used_sites [bin_of $x $y] [expr {round($width / 0.48)}]
   }
@@ -591,7 +598,7 @@ for {set round 0} {$round < 3} {incr round} {
         -buffer_name $name -net_name ${name}_net
       foreach driver [[$tap_input getNet] getITerms] {
         if {[$driver isOutputSignal]} {
-          put_clock_cell [$driver getInst] $x $y 0.7
+          put_clock_cell [$driver getInst] $x $y 0.9
         }
       }
     }
@@ -603,7 +610,9 @@ for {set round 0} {$round < 3} {incr round} {
   report_taps "round $round" $arrivals
 }
 
-# Hold the placed tree through timing repair.
+# Hold the placed tree through timing repair. Supplies are connected first, because
+# global_connect skips cells that are marked dont-touch.
+global_connect
 set_dont_touch [get_cells clock_*]
 
 # Read the constraints again with the tree built, so that port delays count from the mean
@@ -621,6 +630,7 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cel
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+unset_dont_touch [get_cells clock_*]
 global_connect
 
 # report

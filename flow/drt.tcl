@@ -10,6 +10,27 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 detailed_route -droute_end_iter 40 -output_drc $out/drt_violations.rpt -verbose 1
 
+# Check antennas on the routed wires, repair them with diodes or jumpers, and route again,
+# until none is left or four rounds have run. Each repair aims 20% under the limit, because
+# the rerouted nets can break it again.
+proc antenna_nets {file} {
+  tee -variable log [list check_antennas -report_file $file]
+  if {![regexp {Found (\d+) net violations} $log -> count]} {
+    error "drt: no net count in the antenna check's output"
+  }
+  return $count
+}
+set antenna_nets [antenna_nets $out/drt_antennas_0.rpt]
+puts "drt: round 0, $antenna_nets nets break the antenna rules"
+for {set round 1} {$round <= 4 && $antenna_nets > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  check_placement -verbose
+  detailed_route -droute_end_iter 40 -output_drc $out/drt_violations.rpt -verbose 1
+  set antenna_nets [antenna_nets $out/drt_antennas_$round.rpt]
+  puts "drt: round $round, $antenna_nets nets break the antenna rules"
+}
+global_connect
+
 # count the router's markers
 set markers 0
 if {[file exists $out/drt_violations.rpt]} {
@@ -23,18 +44,11 @@ if {[file exists $out/drt_violations.rpt]} {
 }
 puts "drt: $markers markers"
 
-# check antennas on the routed wires
-tee -variable antenna_log {check_antennas -report_file $out/drt_antennas.rpt}
-set antenna_nets 0
-regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
-puts "drt: $antenna_nets nets break the antenna rules"
-
 # Write the database before extraction, which drops the router's patches.
 save_stage 8_2_drt
 
 # report timing on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_corners $out/drt_extracted
 report_corner_slack $out/drt_slack.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew capacitance fanout net} -digits 3 -scenes slow > $out/drt_setup.rpt

@@ -103,5 +103,5 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
 }
 close $report
 
-# picture the routed layout
-save_image -resolution 3 $out/final.png
+# Picture the routed layout without the supply nets, whose Metal5 straps would cover it.
+save_image -resolution 3 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $out/final.png

@@ -19,8 +19,118 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.95, $cell_area / $row_area + $place_density_margin)}]
 puts [format "gpl: cells fill %.1f%% of the free rows, target density %.2f" [expr {100 * $cell_area / $row_area}] $density]
 
+# Find the rows once, by their lower edge, for the pin-side placement below.
+set dbu [$block getDbUnitsPerMicron]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_ys [lsort -integer [dict keys $row_spans]]
+set taken [dict create]
+
+# Put a cell in the free row nearest to y (in the given direction, +1 up or -1 down), as close
+# to x as that row allows. Cells put here stay fixed (FIRM) until global placement has run.
+proc put_near {inst x y direction} {
+  global row_spans row_ys taken
+  set width [[$inst getMaster] getWidth]
+  set candidates [lsort -integer -index 0 [lmap row_y $row_ys {
+    if {($row_y - $y) * $direction < -3780} continue
+    list [expr {abs($row_y - $y)}] $row_y
+  }]]
+  foreach candidate $candidates {
+    set row_y [lindex $candidate 1]
+    foreach span [dict get $row_spans $row_y] {
+      lassign $span x0 x1
+      set used [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+      foreach try [list $x [expr {$x - 2 * $width}] [expr {$x + 2 * $width}] [expr {$x - 4 * $width}] [expr {$x + 4 * $width}]] {
+        set left [expr {$x0 + (($try - $x0) / 480) * 480}]
+        if {$left < $x0 || $left + $width > $x1} continue
+        set free 1
+        foreach interval $used {
+          lassign $interval used0 used1
+          if {$left < $used1 && $used0 < $left + $width} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          dict lappend taken $row_y [list $left [expr {$left + $width}]]
+          $inst setLocation $left $row_y
+          $inst setPlacementStatus FIRM
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Place every SRAM capture flop beside the data output that it captures, on the pin side of
+# the macro just outside its halo. Far from the pins, the macro's outputs drive long wires
+# above their 64 fF limit and eat into the read margin.
+set pinned {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set halo [$macro getHalo]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+      set y [expr {[$box yMin] - [$halo yMin] - 3780}]
+      set direction -1
+    } else {
+      set y [expr {[$box yMax] + [$halo yMax]}]
+      set direction 1
+    }
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {[$load isOutputSignal] || [[$load getMTerm] getName] ne "D"} continue
+      if {![string match sg13g2_*df* [[$flop getMaster] getName]]} continue
+      if {[put_near $flop $pin_x $y $direction]} {
+        lappend pinned $flop
+      }
+    }
+  }
+}
+puts "gpl: [llength $pinned] SRAM capture flops placed at their macros' pins"
+
+# Place the registers on the ports beside their pins: flops that take an input port directly
+# and flops that drive an output port directly.
+set port_flops 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set direction [expr {$y > ([$core yMin] + [$core yMax]) / 2 ? -1 : 1}]
+  set x [expr {min(max($x, [$core xMin] + 20 * $dbu), [$core xMax] - 40 * $dbu)}]
+  set y [expr {min(max($y, [$core yMin] + 4 * $dbu), [$core yMax] - 8 * $dbu)}]
+  foreach iterm [$net getITerms] {
+    set flop [$iterm getInst]
+    if {![string match sg13g2_*df* [[$flop getMaster] getName]]} continue
+    set pin [[$iterm getMTerm] getName]
+    if {!(([$bterm getIoType] eq "INPUT" && $pin eq "D") || ([$bterm getIoType] eq "OUTPUT" && $pin eq "Q"))} continue
+    if {[$flop getPlacementStatus] eq "FIRM"} continue
+    if {[put_near $flop $x $y $direction]} {
+      lappend pinned $flop
+      incr port_flops
+    }
+  }
+}
+puts "gpl: $port_flops port registers placed beside their pins"
+
 # place globally
 global_placement -routability_driven -timing_driven -density $density
+
+# Release the pin-side cells to the legalizer.
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
 
 # Follow a net through buffers, inverters and clock gates back to the port that drives it.
 proc source_port {net} {
@@ -137,8 +247,10 @@ dict for {port count} $scan_chains {
     # flop of a chain usually holds data that reset does not set, and an unknown output after
     # reset is not allowed.
     set last [lindex $members end]
+    # Put the gate at its scan_out pin, so that it drives the port over a short wire.
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate_cell] "scan_out_gate_$chain"]
-    $gate setLocation {*}[$last getLocation]
+    set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    put_near $gate [$pin xMin] [expr {[[$block getCoreArea] yMin]}] 1
     $gate setPlacementStatus PLACED
     [pin_of $gate A] connect $previous
     [pin_of $gate B] connect $scan_mode

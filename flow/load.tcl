@@ -1,5 +1,6 @@
 # Shared loading for the OpenROAD stages
-source [file dirname [info script]]/settings.tcl
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
 set stage_start [clock seconds]
 
 proc read_libraries {} {
@@ -18,7 +19,27 @@ proc read_constraints {} {
   global platform
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
-  source $platform/setRC.tcl
+  source $::flow_dir/wire_rc.tcl
+}
+
+# Extract the routed wires and give each loaded corner its own copy of the parasitics. The
+# kit's rules are nominal only, so the slow corner reads its capacitance 12% higher and the
+# fast corner 12% lower, as sign-off does. An extraction that is not read back annotates no
+# corner, and the timer then shows pin loads only.
+set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
+proc extract_corners {base} {
+  global platform corners capacitance_scale
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $base.spef
+  foreach corner $corners {
+    set scale [dict get $capacitance_scale $corner]
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $base.spef > $base.$corner.spef
+    if {[catch {exec grep -m1 -c "^\\*C_UNIT $scale PF" $base.$corner.spef}]} {
+      error "extract: no capacitance unit to scale in $base.spef"
+    }
+    read_spef -corner $corner $base.$corner.spef
+  }
 }
 
 proc load_stage {database} {

@@ -28,15 +28,36 @@ puts "route: overflow $overflow, wire length $wire_length um"
 estimate_parasitics -global_routing
 report_corner_slack $out/route_global_slack.rpt
 
-# Timing, slew and capacitance are not repaired on the global routes. On these parasitics the
-# misses come from the clock and the placement, and repair_design with incremental routing had
-# not finished its first pass after 15 minutes.
+# Keep the repairs off the clock tree.
+set clock_cells [get_cells {clock_* clkbuf_*}]
+set_dont_touch $clock_cells
 
-# Repair antennas with diodes. With overflow left, each round's incremental route would run
-# the full congestion iterations again, so the repair routes with the congestion allowed.
-repair_antennas sg13g2_antennanp -iterations 3 -allow_congestion
+# Repair slew, capacitance and fanout on the global-route parasitics, legalize, and route the
+# changed nets again.
+repair_design -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/route_congestion_design.rpt
+estimate_parasitics -global_routing
+report_corner_slack $out/route_design_slack.rpt
+
+# Repair setup, then hold, on the parasitics of the routes that the repaired nets got, then
+# legalize and route the changed nets again. Repairs with the incremental router active
+# stopped with EST-0104 (inconsistent parasitics state), so the routes are brought up to
+# date after each repair.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+tee -variable route_log [list global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $out/route_congestion_timing.rpt]
+lassign [route_summary $route_log] overflow wire_length
+puts "route: after repair, overflow $overflow, wire length $wire_length um"
 check_placement -verbose
+unset_dont_touch $clock_cells
 global_connect
+
+# Antennas are repaired after detailed routing, where the router's own wires are checked.
 
 # report
 estimate_parasitics -global_routing

@@ -18,6 +18,14 @@ read_slang -D SYNTHESIS --top $design --ignore-assertions {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# map register arrays word by word
+# Left to synth, memory_share and opt_mem_widen merge an array of eight words into two
+# words of four, and the flops then bear names such as group_q[1][0] that the RTL gives
+# to another element. Mapping the arrays first keeps the RTL's names.
+yosys proc
+yosys memory_collect
+yosys memory_map
+
 # run generic synthesis flat
 synth -flatten -top $design -run :fine
 synth -top $design -run fine:check

@@ -23,11 +23,11 @@ rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-source $platform/setRC.tcl
+source $flow_dir/wire_rc.tcl
 
-# The kit's extraction rules hold one process corner, so every corner's parasitics come from it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+# The kit's extraction rules hold one process corner, so every corner's parasitics come from
+# it, with the capacitance scaled for the corner.
+extract_corners $views/${design}_extracted_$mode
 
 # Write the constraints of each mode as the timer read them.
 if {$corner eq "slow"} {
@@ -37,7 +37,7 @@ if {$corner eq "slow"} {
 
 # Write parasitics and the timing model of the functional mode at each corner.
 if {$mode eq "func"} {
-  write_spef $views/${design}_$corner.spef
+  file copy -force $views/${design}_extracted_$mode.$corner.spef $views/${design}_$corner.spef
   write_timing_model -library_name ${design}_$cell_corner($corner) $views/${design}_$corner.lib
   puts "views: wrote $views/${design}_$corner.spef and $views/${design}_$corner.lib"
 }
@@ -46,4 +46,6 @@ if {$mode eq "func"} {
 if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef $views/$design.lef
   puts "views: wrote $views/$design.lef"
+  write_verilog -include_pwr_gnd $views/${design}_physical.v
+  puts "views: wrote $views/${design}_physical.v"
 }
