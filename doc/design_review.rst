@@ -125,9 +125,12 @@ changes the architecture is reviewed in the same way and added here.
        1.1 ns is left at 8.5 ns, not the 1.4 ns first stated.
      - minor
      - The margin is stated as 1.1 ns, and 0.5 ns after the full 0.6 ns
-       skew.
-     - routed timing reports of the extrinsic read paths at the slow
-       corner, in ``runs/``
+       skew. Routed pass 3 left 0.32 ns on the two-port read at 8.5 ns
+       (0.62 ns at 8.8 ns), 1.29 ns on the 256x48 and 0.99 ns on the 64x64
+       read, all met. The capture flops there stood far from the macros
+       behind three repair buffers. They are placed at the pins from pass 4 on.
+     - routed timing of the read paths at the slow corner, in
+       ``runs/sram-read-margin.rst``
    * - R11
      - With registered steering both ways, the outer read chain (QPP,
        address steering, SRAM, capture, data steering, branch metric) takes

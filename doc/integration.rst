@@ -12,92 +12,234 @@ the chip is built with, and do not mix them.
 Views
 =====
 
+``make views`` builds the views of the base revision in ``build/views``, and
+it rebuilds whatever stage of the flow is out of date. The ECO revision gets
+the same set in ``build/eco/views``. Every file name begins with
+``sctcm_dec``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 18 34 48
 
    * - View
+     - File
      - Content
-     - Built by
    * - GDS
-     - layout with the SRAM macros referenced
-     - ``make views``
+     - ``sctcm_dec.gds``
+     - layout with the standard cells and SRAM macros included, top cell
+       ``sctcm_dec``, pin labels on the pin layers
    * - LEF
-     - abstract with pins, obstructions on Metal1 to Metal5 and the
-       TopMetal1 supply straps
-     - ``make views``
+     - ``sctcm_dec.lef``
+     - abstract with signal pins on the die edges, the VDD and VSS
+       TopMetal1 straps as supply pins, and obstructions on Metal1 to Metal5
+       and TopMetal1
    * - Liberty
-     - timing model at the slow, typical and fast corners
-     - ``make views``
+     - ``sctcm_dec_slow.lib``, ``sctcm_dec_typical.lib``,
+       ``sctcm_dec_fast.lib``
+     - timing model of the functional mode at slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C)
    * - Netlist
-     - flat Verilog netlist with scan stitched, SRAMs as instances
-     - ``make views``
+     - ``sctcm_dec.v``
+     - flat Verilog netlist with scan stitched and the SRAMs as instances,
+       without fill cells, for simulation and equivalence
+   * - Netlist with physical cells
+     - ``sctcm_dec_physical.v``
+     - the same netlist with the fill cells, for LVS at the chip level
    * - SPEF
-     - extracted parasitics for each corner
-     - ``make views``
+     - ``sctcm_dec_slow.spef``, ``sctcm_dec_typical.spef``,
+       ``sctcm_dec_fast.spef``
+     - parasitics extracted once with the kit's rules, with the capacitance
+       unit scaled to 1.12 pF at slow, 1.0 pF at typical and 0.88 pF at fast
    * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the
-       ``dec_clk`` period taken from ``DEC_CLK_PERIOD`` (8.8 or 8.5), and
-       each mode's constraints as the timer read them on the routed design
-     - kept in the repository, and ``make views``
+     - ``sctcm_dec_func.sdc``, ``sctcm_dec_shift.sdc``
+     - each mode's constraints as the timer read them on the routed block.
+       The sources are ``constraints/func.sdc`` and ``constraints/shift.sdc``,
+       with the ``dec_clk`` period taken from ``DEC_CLK_PERIOD`` (8.8 or 8.5)
 
-``make views`` builds the set for the base revision in ``build/views``, and
-it rebuilds whatever stage of the flow is out of date. The ECO revision's
-views will come from the ECO stage, which is not built yet. The figures that
-come from the routed layout (area, cell count, insertion delay, slack and
-power) are given in the README and in ``runs/`` for each revision that has
-been built.
+The kit's extraction rules hold one nominal corner, so the slow and fast
+SPEF differ from the typical one only in their capacitance unit. Your
+extraction tool must honour the ``*C_UNIT`` line.
+
+Before you take a set, read it back with::
+
+    VIEWS_DIR=build/views openroad -exit -no_init -no_splash -threads 2 checks/views_readback.tcl
+
+The script links the LEF and each Liberty as a macro under a small top level,
+places it, and checks every pin edge, the obstructions, the clock pins, the
+port arcs and ``report_checks`` at each corner. It then compares the GDS top
+cell and pin labels with the LEF, and the SPEF, netlist and SDC headers with
+the flow. It exits 1 on any missing view or mismatch. Give ``DEC_CLK_PERIOD=8.5``
+when you read the ECO revision's set.
 
 Footprint and pins
 ==================
 
-The die is a 1.5:1 rectangle derived from the synthesized cell area, about
-2,170 x 1,450 um (2,167.20 x 1,444.80 um in flow run 5). The LEF gives the
-exact size and pin positions.
-Signals use Metal1 to Metal5 only, and TopMetal2 over the block belongs to the
-chip.
+The die is a 1.5:1 rectangle derived from the synthesized cell area,
+2,187.36 x 1,458.24 um in the LEF of routed pass 3. The LEF gives the exact
+size and pin positions. Signals use Metal1 to Metal5 only, and TopMetal2
+over the block belongs to the chip. Every signal pin is 0.20 um wide and
+0.72 um deep on the die edge.
 
-.. list-table::
+The table below is read from the LEF of routed pass 3. Positions are in um
+from the lower-left corner of the block, along the edge.
+
+.. list-table:: Pin map
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 14 40 10 16 20
 
-   * - Side
+   * - Edge
      - Pins
+     - Layer
+     - Position (um)
      - Faces
-   * - West, middle
+   * - West
      - ``sym_valid``, ``sym_ready``, ``sym_sof``, ``sym_data[47:0]``
-       (Metal3)
+     - Metal3
+     - y 708.0 to 750.0
      - demodulator
-   * - East, middle
+   * - East
      - ``out_valid``, ``out_ready``, ``out_eof``, ``out_data[31:0]``
-       (Metal3)
+     - Metal3
+     - y 714.7 to 743.3
      - deframer
-   * - North, east part
-     - ``hclk``, ``hresetn`` and the AHB-Lite slave (Metal2)
+   * - North
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``,
+       ``hrdata[31:0]``
+     - Metal2
+     - x 1,483.1 to 2,170.5
+     - AHB fabric
+   * - North
+     - ``hprot[3:0]``, ``hburst[2:0]``, ``hreadyout``, ``hresp``
+     - Metal2
+     - x 1,984.2 to 2,177.2
      - AHB fabric
    * - South
-     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-       (Metal2)
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2
+     - x 656.5 to 670.9
      - test controller
-   * - South, west end
-     - ``dec_clk``, ``dec_rst_n`` (Metal2)
+   * - South
+     - ``scan_en``, ``scan_mode``
+     - Metal2
+     - x 1,093.3 to 1,094.3
+     - test controller
+   * - South-west corner
+     - ``dec_clk`` (x 14.78), ``dec_rst_n`` (x 19.58), on the south edge
+     - Metal2
+     - x 14.8 to 19.6
      - chip clock pad
 
-The port timing budgets, the handshakes and the register map are in the
-interface specification. Each budget assumes a driver like ``sg13g2_buf_4``
-and a load of 10 fF at the pin.
+The block reads no bit of ``hprot`` and ``hburst``, and it drives
+``hreadyout`` at 1 and ``hresp`` at 0, so the timing models carry no arc for
+these pins. In the functional mode ``scan_en`` and ``scan_mode`` are held at
+0 and carry no arc either.
+
+Port timing
+===========
+
+The budgets below are those of ``constraints/func.sdc``. Each counts from
+the mean arrival of the port's clock at the port registers. An input budget
+is the latest time after that edge at which the signal settles, and an output
+budget is the time before the next edge at which the outside needs the
+signal. Each budget assumes a driver like ``sg13g2_buf_4`` and a load of
+10 fF at the pin. The handshakes and the register map are in the interface
+specification.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Minimum (ns)
+   * - ``sym_valid``, ``sym_sof``, ``sym_data``, ``out_ready``
+     - ``dec_clk``
+     - 3.4
+     -
+     - 0.0
+   * - ``sym_ready``, ``out_valid``, ``out_eof``, ``out_data``
+     - ``dec_clk``
+     -
+     - 3.8
+     - 0.0
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hburst``, ``hprot``, ``hready``, ``hwdata``
+     - ``hclk``
+     - 9.0
+     -
+     - 0.0
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     -
+     - 10.0
+     - 0.0
+   * - ``scan_in[7:1]``, ``scan_out[7:1]`` in ``func``
+     - ``dec_clk``
+     - a quarter of the period
+     - a quarter of the period
+     - 0.0
+   * - ``scan_in[0]``, ``scan_out[0]`` in ``func``
+     - ``hclk``
+     - 5.0
+     - 5.0
+     - 0.0
+
+``hclk`` runs at 20 ns. ``dec_clk`` runs at 8.8 ns in the base revision and
+8.5 ns in the ECO revision, and the symbol and decoded budgets are the same
+in both. ``dec_rst_n`` is asynchronous and has no budget.
 
 Clock
 =====
 
 The ``dec_clk`` pin sits at the south-west corner, beside the chip's clock
 pad. Inside the block a designed trunk carries the clock to a root at the die
-centre, and from there to every sink. The insertion delay from the pin to
-any sink is at most 3.0 ns, and the skew at most 0.6 ns, SRAM clock pins
-included. The planned insertion is about 2.2 ns at the slow corner
-(estimate). The Liberty view carries the measured insertion for each corner,
-and the demodulator and the deframer, which share the pad, must be balanced
-against it so that the ``sym_`` and ``out_`` budgets hold.
+centre, and from there to every sink. The specification limits the insertion
+delay from the pin to any sink to 3.0 ns and the skew to 0.6 ns at the slow
+corner, over the flip-flop and SRAM clock pins. The planned insertion is about 2.2 ns at
+the slow corner (estimate).
+
+The demodulator and the deframer share the pad, so you must balance their
+own trees against the block's insertion at each corner, or the ``sym_`` and
+``out_`` budgets will not hold. Take the figures from the table below. They
+come from ``checks/clock_tree.tcl`` on the final database of each revision
+(``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
+``MODE=func``, one run for each ``CORNER``). Neither revision has a final
+database yet, so the table holds the figures of routed pass 3, the latest
+pass that the script has measured. They will change with the final tree.
+
+.. list-table:: dec_clk insertion delay, functional mode
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Base, shortest (ns)
+     - Base, longest (ns)
+     - ECO, shortest (ns)
+     - ECO, longest (ns)
+   * - slow
+     - 2.206 (pass 3)
+     - 2.856 (pass 3)
+     - no database
+     - no database
+   * - typical
+     - not read
+     - not read
+     - no database
+     - no database
+   * - fast
+     - not read
+     - not read
+     - no database
+     - no database
+
+Each Liberty view also carries the insertion to the port registers as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``dec_clk`` and
+``hclk``, and ``checks/views_readback.tcl`` prints them. These arcs cover
+only the registers that the timing model keeps, so use the table for
+balancing.
 
 ``hclk`` enters on the north edge and has a small local tree. It is
 asynchronous to ``dec_clk``, and every crossing between them is inside the
@@ -107,15 +249,50 @@ Power
 =====
 
 The supply pins are VDD and VSS, as vertical TopMetal1 straps 4.0 um wide at
-a 75.6 um pitch over the full height of the block. Each SRAM's VDDARRAY is
+a pitch of 75.6 um for each net over the full height of the block, 29 for
+VDD and 28 for VSS in the LEF of routed pass 3. Each SRAM's VDDARRAY is
 joined to VDD inside the block.
 
-The chip must feed the straps from horizontal TopMetal2 straps of both nets
-at a pitch of at most 100 um over the whole block, with vias at every
-crossing. The block's static IR-drop limit of 3% of the supply on each rail
-is judged with feed points at exactly these crossings. The drop from the
-chip's pads to the TopMetal2 straps adds to the block's and is the chip's own
-budget.
+You must feed the straps from horizontal TopMetal2 straps of both nets at a
+pitch of at most 100 um over the whole block, with vias at every crossing.
+The block's drop analysis assumes exactly this feed. It places one feed point
+where each TopMetal1 strap meets a TopMetal2 strap, on 14 rows at 100 um
+pitch centred on the block (y 79.12 um to 1,379.12 um), which gives 406
+feed points on VDD and 392 on VSS (``flow/power_sources.tcl``, written to
+``signoff/sctcm_dec.power.toml``). A wider pitch or fewer crossings makes the
+drop inside the block larger than the figure below.
+
+The specification limits the static drop to 3% of the supply on each rail.
+The block takes all of its measured drop from these feed points, and the
+drop from the chip's pads to the TopMetal2 straps adds to it. Your grid
+must keep the sum within the chip's own rail budget.
+
+.. list-table:: Static drop and power on the workload
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit
+     - Base revision
+     - ECO revision
+   * - Static drop, VDD
+     - 3%
+     - not measured on a final database
+     - no database
+   * - Static drop, VSS
+     - 3%
+     - not measured on a final database
+     - no database
+   * - Power on the workload, slow corner
+     - none
+     - not measured on a final database
+     - no database
+
+These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
+``signoff/sctcm_dec_eco.toml`` on the final databases, with the activity of
+the testbench's sustained workload run. For reference, routed pass 2 gave
+0.44% on VDD, 0.24% on VSS and 116 mW (``runs/signoff.csv``). Those figures
+do not describe either delivered revision.
 
 Resets
 ======
@@ -126,22 +303,86 @@ fabric must release it in step with ``hclk``, within the 9 ns input budget,
 because the block times it as an ``hclk`` input with recovery and removal
 checks.
 
-Each reset may be asserted alone. The interface specification gives what each
-one does and its minimum length. A decoder reset loses every frame that is in
-the block and cuts short a frame that is being sent.
+Each reset may be asserted alone. The minimum lengths are those of the
+interface specification (Resets).
 
-The deframer must take a frame as the last 64 beats up to and including a
-beat with ``out_eof``. It discards only the beats left over from a frame cut
-short by reset, so that the first good frame after a reset is kept.
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - ``dec_clk``
+     - ``hclk``
+   * - ``dec_rst_n``
+     - 2 cycles (low across at least 2 edges)
+     - none, ``hclk`` may be stopped
+   * - ``hresetn``
+     - at least 4 edges inside the reset, with ``dec_clk`` running
+     - 2 cycles
+
+At the specified periods, 2 ``hclk`` cycles (40 ns) always hold 4
+``dec_clk`` edges. After ``dec_rst_n`` is released, ``sym_ready`` rises at
+the third ``dec_clk`` edge. After ``hresetn`` is released, a transfer is
+taken from the first ``hclk`` edge.
+
+A decoder reset loses every frame that is in the block and cuts short a frame
+that is being sent. The deframer must take a frame as the last 64 beats up to
+and including a beat with ``out_eof``. It discards only the beats left over
+from a frame cut short by reset, so that the first good frame after a reset
+is kept.
 
 Scan
 ====
 
 Every flip-flop is a scan flip-flop, on eight chains from ``scan_in[c]`` to
 ``scan_out[c]``. Chain 0 is clocked by ``hclk`` and chains 1 to 7 by
-``dec_clk``. In shift,
-drive ``scan_mode`` and ``scan_en`` high, hold ``dec_rst_n`` and ``hresetn``
-high, and run both clocks at 40 ns from their pins. The chain lengths and the
-clock of each chain are in the scan report of the build. In functional
-operation ``scan_mode`` and ``scan_en`` must be 0, because ``scan_mode``
-bypasses the reset synchronizers.
+``dec_clk``. In shift, drive ``scan_mode`` and ``scan_en`` high, hold
+``dec_rst_n`` and ``hresetn`` high, and run both clocks at 40 ns from their
+pins. The chain lengths and the clock of each chain are in the scan report of
+the build. In functional operation ``scan_mode`` and ``scan_en`` must be 0,
+because ``scan_mode`` bypasses the reset synchronizers.
+
+Sign-off status
+===============
+
+The table gives what each revision has signed off so far, with the pass that
+gave each figure. The README gives the latest state. Do not take a revision's views
+for tape-out while any of its lines is open.
+
+.. list-table:: Sign-off by revision
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Base, 8.8 ns
+     - ECO, 8.5 ns
+   * - ``signoff run`` result
+     - not signed off (last full run: pass 2, SIGNOFF OPEN)
+     - not run, no ECO database
+   * - Setup and hold, every mode and corner
+     - open: routed pass 4 setup -1.458 ns, hold -0.033 ns
+     - open
+   * - Slew, capacitance and fanout
+     - open (pass 3 sign-off)
+     - open
+   * - Antennas
+     - open: 3 nets on pass 4
+     - open
+   * - DRC and LVS
+     - clean on pass 2
+     - not run
+   * - Static drop
+     - 0.44% VDD, 0.24% VSS on pass 2
+     - not run
+   * - Equivalence with the frozen RTL
+     - equiv passes on pass 2; rtl passes on the new synthesis only
+     - not run
+   * - Clock insertion and skew (``checks/clock_tree.tcl``)
+     - open: skew 0.650 ns on pass 3
+     - not run
+   * - ECO budget of 3% of instances
+     - not applicable
+     - not run
+   * - View read-back (``checks/views_readback.tcl``)
+     - not run on a final set
+     - not run

@@ -866,7 +866,7 @@ Clocks
      - 8.8 ns (base), 8.5 ns (ECO)
      - 40 ns
      - Pin at the south-west corner. Insertion at most 3.0 ns and skew at
-       most 0.6 ns over every sink, SRAM clock pins included.
+       most 0.6 ns over the sinks, the flip-flop and SRAM clock pins. A clock gate is a node of the tree, and its enable is timed by the gating check.
    * - ``hclk``
      - 20 ns
      - 40 ns
@@ -905,7 +905,7 @@ The planned insertion is about 2.2 ns at the slow corner (estimate), against
 the limit of 3.0 ns. The longest branch runs from the root to the far corner
 of worker 0's symbol cluster. The ``hclk`` tree is local to the
 north-east corner. The project's clock script reports insertion and skew over
-every sink at each corner and lists the gate above every SRAM clock pin.
+the flip-flop and SRAM clock pins at each corner, prints the clock gates' arrivals, and lists the gate above every SRAM clock pin.
 
 Resets
 ======
@@ -1007,7 +1007,7 @@ stage has not been written.
      - four-state simulation from an unknown start, with no control output
        unknown after the resets at their minimum lengths
    * - ``checks/clock_tree.tcl``
-     - ``dec_clk`` insertion and skew over every sink at each corner and
+     - ``dec_clk`` insertion and skew over the flip-flop and SRAM clock pins at each corner and
        mode, the gate above every SRAM clock pin, and clock-path slew
    * - ``flow/check_floorplan.tcl``
      - utilization, keep-outs, pin sides, macro orientation, chains and

@@ -93,10 +93,42 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - 0 (with the tree)
      - -3.51 / -127
      - 58%
+   * - pass 3
+     - ``8e4bf72``, working copy after ``5d3a49c``
+     - GDS, partial sign-off
+     - 40,345
+     - not recorded; routed -5.33 / -368 (sign-off), 0 router markers
+     - -0.251 (slow), -0.214 (fast), routed
+     - 0 (with the tree)
+     - -1.65 / -121
+     - 58%
+   * - pass 4
+     - ``8e4bf72``, flow of ``a583e15`` without its synthesis and wire model
+     - detailed route
+     - 40,345
+     - +0.063 / 0; routed -1.458 / -19.6 (extracted), 0 router markers
+     - -0.033 (slow), -0.019 (fast), routed
+     - 0 (with the tree)
+     - -0.57 / -7.1
+     - 59%
+   * - pass 5
+     - ``8e4bf72``, flow of ``a583e15`` with taps of 160 sinks
+     - global route, stopped
+     - 41,192
+     - -0.007 / -0.01
+     - +0.036
+     - 3,512
+     - not read
+     - 60%
 
 Records: the first placement (run 1) in ``first-placement.rst``, the global
 routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
-the first pass to GDS and sign-off in ``first-full-pass.rst``,
+the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
+in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, the
+register names that the ``rtl`` comparison paired wrongly in
+``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in
+``clock-tree-sinks.rst``, the cells by unit in ``unit-map.rst``, the SRAM read
+margins in ``sram-read-margin.rst``, the views check in ``views-readback.rst``,
 the worker count in ``trial-synthesis.rst``, the reference model's error rate in
 ``model.rst`` and the bench in ``verification.rst``.

@@ -1,0 +1,164 @@
+Repair on routed parasitics (passes 3 to 5)
+===========================================
+
+Pass 2 reached GDS with setup at -4.70 ns, because the flow repaired timing
+only up to the clock tree, on placement parasitics. Its worst paths ran
+through minimum-size cells driving long, unbuffered wires (an ``inv_1``
+driving 232 fF on the backward recursion of worker 1), which met the slew
+and capacitance limits but not the clock. Passes 3 to 5 moved the repair
+onto global-route and routed parasitics and placed the cells that serve a
+pin beside it. Pass 4 is the best routed database so far.
+
+Pass 3: design rules on the global routes
+-----------------------------------------
+
+Pass 3 kept the RTL and floorplan of pass 2. The tree builder's leaf buffers
+were held within 60 um of their clusters, and the route stage ran
+``repair_design`` on global-route parasitics followed by a fresh global route,
+then diode repair before detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of pass 3
+     - Setup WNS / TNS at slow (ns)
+   * - global route, before repair
+     - -1.646 / -120.8
+   * - after ``repair_design`` and a new global route
+     - -1.206 / -76.9
+   * - after diode repair before detailed route
+     - -3.665 / -212.9
+   * - routed, sign-off command
+     - -5.33 / -368 (308 endpoints)
+
+The diode repair on the global routes cost 2.4 ns: its incremental routes
+were taken with congestion allowed and detoured. Sign-off also found 26
+antenna nets and 168 slew pins, the worst on window-bank write-data flops.
+Detailed route reported +0.903 ns, because ``extract_parasitics`` alone
+annotates no corner in a two-corner session, so that figure had pin loads
+only. Routed timing is now read back per corner from the written SPEF (the
+procedure ``extract_corners`` in ``flow/load.tcl``). A try with
+``repair_timing`` inside ``global_route -start_incremental`` stopped with::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The flow therefore repairs first and then routes the changed nets with
+``-start_incremental`` and ``-end_incremental`` around ``detailed_placement``.
+
+Pass 4: cells at their pins, repair on global routes, antennas after routing
+----------------------------------------------------------------------------
+
+Pass 4 added three changes:
+
+* ``flow/gpl.tcl`` puts every SRAM capture flop beside the data output that it
+  captures, just outside the macro's halo, and every register on a port
+  beside its pin, before global placement (522 capture flops, 83 port
+  registers). The ``scan_out`` gates stand at their pins.
+* ``flow/route.tcl`` repairs design rules, then setup and hold, on the
+  global-route parasitics, with incremental rerouting after each.
+* ``flow/drt.tcl`` repairs antennas after detailed routing, with diodes or
+  jumpers, and routes again, for up to three rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pass 3
+     - Pass 4
+   * - Placement setup WNS, slow (ns)
+     - not recorded
+     - +0.063
+   * - Global route, before repair (ns)
+     - -1.646 / -120.8
+     - -0.572 / -7.09
+   * - Global route, after repair (ns)
+     - -3.665 / -212.9
+     - -0.547 / -2.12, hold +0.022 slow, +0.030 fast
+   * - Overflow, wire length
+     - 0, 4.94 m
+     - 0, 4.90 m
+   * - Antenna nets after detailed route
+     - 26 (sign-off)
+     - 188, then 14, 4 and 3 after three rounds
+   * - Router markers
+     - 0
+     - 0
+   * - Routed setup WNS / TNS, slow (ns)
+     - -5.33 / -368
+     - -1.458 / -19.6 (39 endpoints)
+   * - Routed hold WNS, slow / fast (ns)
+     - -0.251 / -0.214
+     - -0.033 / -0.019
+
+Placing the capture flops at the pins took 1.1 ns off the global-route slack
+before any repair. The routed figures of pass 4 come from the first step of
+``flow/repair_routed.tcl``, which extracts the routed database and reads the
+SPEF per corner, with the capacitance scaled by 1.12 at slow and 0.88 at fast
+as sign-off does. The sign-off command has not been run on pass 4. The three
+antenna nets left were repaired again in each round and broken again by the
+reroute, so the repair now aims 20% under the limit and runs up to four
+rounds. That change has not been run.
+
+The post-route repair round then changed 95 cells (43 resized) and had 275
+nets to route again. Detailed routing stopped three times on wires read back
+from the database::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1659.01, 831.6)
+    end=(1656.48, 833.7), layer Metal2 on net clknet_5_30__leaf_clock_worker_0_tap_4_net
+
+About 1,900 of 52,000 stored nets hold points with their own extension, which
+the router reads back as diagonal segments. Clearing those nets' wires made
+the router lay new wires over the old ones (594,711 violations in its first
+pass on pass 3). The round now clears every wire and routes the whole block
+again from the guides. That version has not been run to the end, so the base
+flow still ends at detailed route, and ``make repair`` and ``make eco`` are
+not part of ``make signoff``.
+
+Pass 5: taps of 160 sinks
+-------------------------
+
+Pass 5 added the synthesis that keeps register-array names
+(``rtl-comparison.rst``), the fitted wire model (``wire-model.rst``) and taps of
+about 160 sinks, at most 16 a domain, in place of 250 and 8. On pass 4's
+placement the smaller taps cut the spread of the estimated arrivals from
+0.53 ns to 0.32 ns. In pass 5 one tap (``clock_ungated_tap_3``) was built at
+1.90 ns, 0.9 ns before the latest, and its balancing chain of seven buffers,
+sized at 0.13 ns each, brought it to 3.51 ns::
+
+    cts: built    clock_ungated_tap_3   156 sinks, arrival 1.888 to 1.916 ns, mean 1.902 ns
+    cts: round 0  clock_ungated_tap_3   156 sinks, arrival 3.506 to 3.534 ns, mean 3.521 ns
+
+Its global route then overflowed by 3,512, with gcells of zero capacity
+concentrated in the south-west quarter (0 to 600 um by 0 to 400 um), and the
+route stage stopped on ``DPL-0036`` after repair. The cause of the zero-capacity
+gcells was not found. The tap change was taken out again, so the committed
+tree uses taps of 250 sinks, at most 8 a domain, as in pass 4. The synthesis
+and wire model of pass 5 stay in. No pass with exactly the committed flow
+has been routed yet.
+
+ECO stage
+---------
+
+``make eco`` copies the routed base and runs rounds of ``flow/repair_routed.tcl``
+at 8.5 ns through ``flow/eco.tcl``, logging setup WNS, TNS, failing endpoints,
+worst hold and the cells touched in each round. No round has completed, for
+the routing fault above, so there is no ECO database, no round table and no
+ECO sign-off yet. ``signoff/sctcm_dec_eco.toml`` passes ``signoff validate``.
+The budget check ``checks/eco_budget.tcl`` was seen to fail on a missing
+database and on a pair of databases that differ far beyond the budget
+(``build/eco_budget_check``, the clock-tree and routed databases of pass 4)::
+
+    eco_budget: FAIL, cannot read build/nothing.odb
+    eco_budget: FAIL, 43.20% of the base's cells touched (limit 3.0%)
+
+It has not yet been seen to pass on a real ECO.
+
+Open
+----
+
+* A post-route repair round that completes, and the sign-off command on its
+  result.
+* The balancing of the taps adds a fixed delay per buffer and cannot take a
+  buffer away. It should add a part of the chain in each round.
+* The clock skew over flip-flop and SRAM pins is 0.650 ns on pass 3
+  (``clock-tree-sinks.rst``), against 0.6 ns.

@@ -1,0 +1,57 @@
+=======================================
+Read-back of the views of routed pass 3
+=======================================
+
+``checks/views_readback.tcl`` was run on the views of routed pass 3
+(``/var/cache/sctcm/build/backend/pass3/views``) with 2 threads. It ends in
+FAIL with 3 mismatches, each a defect of that set and not of the script.
+
+The netlist with physical cells is missing, because ``flow/views.tcl`` copies
+``final.v``, which ``flow/finish.tcl`` writes with ``-remove_cells`` of the
+fill cells. A plain ``write_verilog`` on pass 3's ``final.odb`` gives 47,563
+fill instances, and with that file added the netlist check passes
+(``build/views_check/readback_plus.log``).
+
+The slow and fast SPEF both carry ``*C_UNIT 1 PF`` and are identical apart
+from their date line. Pass 3 was written before ``extract_corners`` scaled
+the unit (1.12 slow, 0.88 fast), so the next run of ``make views`` is expected
+to clear this. It has not been run here.
+
+Everything else matched: 201 of 201 signal pins on their planned edges (51
+west, 35 east, 95 north, 18 south, ``dec_clk`` at x 14.78 and ``dec_rst_n``
+at x 19.58 on the south edge), obstructions on Metal1 to Metal5 and
+TopMetal1, 29 VDD and 28 VSS TopMetal1 straps, both clock pins and every
+``sym_data`` and ``out_data`` arc at all three corners, ``report_checks``
+paths through the macro at each corner, a GDS box of 0 0 2187.36 1458.24 um
+equal to the LEF, and 201 of 201 pin labels on their layer within the LEF
+shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Mismatches
+     - Result
+   * - pass 3 views
+     - 3 (physical netlist missing, slow and fast SPEF unit)
+     - FAIL
+   * - pass 3 views with a physical netlist from ``final.odb``
+     - 2 (SPEF unit)
+     - FAIL
+   * - copy with ``out_data[0]`` 5 um inside the east edge, fast Liberty removed
+     - 6
+     - FAIL
+   * - missing folder
+     - 12
+     - FAIL
+
+Lines from the bad copy::
+
+  views_readback: MISMATCH missing view sctcm_dec_fast.lib
+  views_readback: MISMATCH pin out_data[0] is on edges {}, planned east
+  views_readback: MISMATCH pin out_data[0] has no GDS label on its layer within its LEF shape
+  views_readback: 6 mismatches
+  views_readback: FAIL
+
+Not checked: a PASS on a complete set, which needs a rerun of ``make views``,
+and the ECO set, which does not exist yet.

@@ -10,42 +10,54 @@ its routed database is to reach 8.5 ns.
 
 ![Routed layout of pass 2](runs/img/final_pass2.png)
 
-The block is **not signed off**. The first full pass (pass 2) went from the
-committed RTL to GDS and through the whole sign-off command. `make signoff`
-on a clean checkout repeats it in 51 minutes and ends in `SIGNOFF OPEN`: 25
-checks pass, including DRC and LVS, and five stay open (setup and hold slack,
-electrical rules, clock-pin slew, antennas, and the netlist-to-RTL
-comparison), with the clock-tree targets missed as well. The 8.5 ns ECO
-has not been started. Open items are listed in `signoff/pending`. The RTL is
+The block is **not signed off**, and neither revision has passed. The first
+full pass (pass 2) went from the committed RTL to GDS and through the whole
+sign-off command, and `make signoff` on a clean checkout repeated it: 25
+checks pass, including DRC and LVS, and the rest stand in `signoff/pending`.
+Since then the flow places the SRAM capture flops and port registers at their
+pins and repairs timing on global-route parasitics, and pass 4 routed with
+setup at -1.458 ns against -4.70 ns (`runs/routed-repair.rst`). The
+post-route repair round and the 8.5 ns ECO (`make repair`, `make eco`) are
+written but have not completed a run, so `make signoff` still ends at the
+detailed route of the base. The committed flow, with the synthesis that keeps
+register names for the `rtl` comparison, has not been routed yet. The RTL is
 frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
 Figures from pass 2 come from `signoff run signoff/sctcm_dec.toml --record`
 (`runs/signoff.csv`) and `checks/run_all.sh`, on the RTL of `8e4bf72` and the
-flow of `a12bb1c`.
+flow of `a12bb1c`. Pass 3 and pass 4 figures are in `runs/routed-repair.rst`.
+Pass 4 was timed from extracted parasitics by `flow/repair_routed.tcl`, not by
+the sign-off command.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame period, two workers | at most 9,600 cycles | 8,913 cycles | bench `workload` |
 | Frame period, one worker | at most 19,200 cycles | 17,105 cycles | `tb/run_workers1.sh` |
 | Bit-exact with the model | every decoded bit | 9 frames x 4 variants exact | bench and `tb/run_workers1.sh` |
-| Line and branch coverage | 90% | 99.37% and 98.58% | sign-off, `bd24a81` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off, `bd24a81` |
-| Cells after synthesis | about 31,000 planned | 40,331 | pass 2 (`runs/trial-synthesis.rst`) |
+| Line and branch coverage | 90% | 99.38% and 98.60% | sign-off, `8e4bf72` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off, `8e4bf72` (`runs/verification.rst`) |
+| Cells after synthesis | about 31,000 planned | 41,192 | synthesis of `a583e15` |
 | SRAM macros | 14 | 14 | pass 2 |
-| Die aspect and size | 1.5:1 | 2,187.36 x 1,458.24 um | pass 2 |
-| Starting utilization | 52% | 51.66% | pass 2 |
+| Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,406 um2) | floorplan of `a583e15` (pass 5) |
+| Starting utilization | 52% | 51.96% | floorplan of `a583e15` (pass 5) |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | pass 2 |
-| Setup at 8.8 ns, slow corner | no negative slack | -4.70 ns (262 endpoints) | pass 2 sign-off |
-| Hold, every corner | no negative slack | -0.336 ns slow, -0.276 ns fast | pass 2 sign-off |
-| Clock insertion, slow corner | at most 3.0 ns | 2.19 to 3.19 ns | pass 2, `checks/clock_tree.tcl` |
-| Clock skew, slow corner | at most 0.6 ns | 1.00 ns (flops and SRAMs) | pass 2, `checks/clock_tree.tcl` |
+| Setup at 8.8 ns, slow corner | no negative slack | -1.458 ns (39 endpoints) | pass 4, extracted |
+| Hold, every corner | no negative slack | -0.033 ns slow, -0.019 ns fast | pass 4, extracted |
+| Clock insertion, slow corner | at most 3.0 ns | 2.21 to 2.86 ns | pass 3, `checks/clock_tree.tcl` |
+| Clock skew, slow corner | at most 0.6 ns | 0.650 ns (flip-flop and SRAM pins) | pass 3, `checks/clock_tree.tcl` |
 | Static IR drop | at most 3% per rail | 0.44% VDD, 0.24% VSS | pass 2 sign-off |
 | Power (workload) | none | 116 mW | pass 2 sign-off |
 | DRC and LVS | clean | clean | pass 2 sign-off |
-| Antenna | clean | 20 nets over | pass 2 sign-off |
-| ECO at 8.5 ns | signs off within 3% of instances | not started | |
+| Antenna | clean | 3 nets over | pass 4, `check_antennas` |
+| `rtl` comparison | pass | passes on the synthesis of `a583e15` | `runs/rtl-comparison.rst` |
+| ECO at 8.5 ns | signs off within 3% of instances | no ECO database yet | |
+
+The `sctcm_dec:rtl` row stays open until a routed pass from the new
+synthesis is signed. The five mutants that survive at `8e4bf72` besides the
+one proved equivalent are listed as bench weaknesses in
+`runs/verification.rst`, with their proof harness in `tb/mutant_proof/`.
 
 ## Using the repository
 
@@ -69,11 +81,16 @@ steps and takes about 8 minutes on 8 cores.
 
 Flow stages are make targets, each writing a database under `build/flow/`:
 `synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `grt`, then `cts`,
-`route`, `drt`, `finish`, `gds` and `views`. A stage reruns only when the
+`route`, `drt`, `finish`, `gds` and `views`. `make repair` (a repair round on
+the routed base) and `make eco` (rounds at 8.5 ns on a copy of the routed base,
+with the budget check `checks/eco_budget.tcl`) are written but not yet part of
+`make signoff`. A stage reruns only when the
 content of its inputs changes. `make signoff` builds to GDS and views, runs the
 sign-off command and then `checks/run_all.sh`, the project's own checks of
 what the command does not measure (reset simulation in four states, scan
-shift through every chain, clock insertion and skew). The block is flat, so
+shift through every chain, clock insertion and skew over the flip-flop and SRAM
+clock pins). `make views` also reads each view back with
+`checks/views_readback.tcl`. The block is flat, so
 no timing script across levels is needed.
 
 | Folder | Content |
