@@ -575,21 +575,36 @@ proc report_taps {label arrivals} {
 }
 
 # Balance the taps: delay each tap whose sinks arrive early by a chain of buffers right ahead
-# of it, until the middle of its arrival range meets that of the latest tap as built. One buffer adds about
-# stage; three rounds correct the estimate.
+# of it, until the middle of its arrival range meets that of the latest tap as built. One buffer
+# adds about stage, but a buffer that has to stand away from a packed tap adds up to twice that,
+# so each round adds half of the buffers still needed and the next round measures again.
 set balance_master sg13g2_buf_4
 set stage 0.13
+
+# Keep a delay buffer within leaf_reach of its tap, in a row with room if there is one, else in
+# the nearest row. Pushed further out to find room, one buffer added up to 0.76 ns of wire.
+proc put_near_tap {inst x y} {
+  global leaf_reach
+  set width [microns [[$inst getMaster] getWidth]]
+  lassign [row_point $x $y $width 0.9] room_x room_y
+  if {abs($room_x - $x) + abs($room_y - $y) <= $leaf_reach} {
+    put_clock_cell $inst $x $y 0.9
+  } else {
+    put_clock_cell $inst $x $y 100.0
+  }
+}
 set arrivals [tap_arrivals]
 report_taps built $arrivals
 set added 0
 set target [tcl::mathfunc::max {*}[lmap figures [dict values $arrivals] {
   expr {([lindex $figures 1] + [lindex $figures 2]) / 2}
 }]]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set moved 0
   dict for {tap figures} $arrivals {
     set count [expr {int(floor(($target - ([lindex $figures 1] + [lindex $figures 2]) / 2) / $stage + 0.5))}]
     if {$count < 1} continue
+    set count [expr {($count + 1) / 2}]
     set tap_input [[$block findInst $tap] findITerm A]
     lassign [pin_xy $tap_input] x y
     for {set index 0} {$index < $count} {incr index} {
@@ -598,7 +613,7 @@ for {set round 0} {$round < 3} {incr round} {
         -buffer_name $name -net_name ${name}_net
       foreach driver [[$tap_input getNet] getITerms] {
         if {[$driver isOutputSignal]} {
-          put_clock_cell [$driver getInst] $x $y 0.9
+          put_near_tap [$driver getInst] $x $y
         }
       }
     }

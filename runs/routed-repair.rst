@@ -153,6 +153,30 @@ database and on a pair of databases that differ far beyond the budget
 
 It has not yet been seen to pass on a real ECO.
 
+Tap balancing
+-------------
+
+The committed flow was started as pass 6 and its tree was as bad as pass 5's
+(sinks from 2.42 to 3.43 ns at the estimate), with the old taps of 250 sinks.
+So the taps were not the cause. ``clock_ungated_tap_0`` in the south-west
+was built at 2.03 ns, and one delay buffer of its chain added 0.76 ns,
+because the buffer was moved hundreds of microns to find a row with room.
+The balancing now keeps each delay buffer within 60 um of its tap (in the
+nearest row if none there has room) and adds half of the buffers still
+needed in each round. On pass 6's placement (``build/cts_exp2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree of pass 6's placement
+     - Sinks at the estimate, slow (ns)
+   * - as committed in ``a583e15``
+     - 2.422 to 3.427
+   * - delay buffers near their taps, half a chain a round
+     - 2.416 to 2.861
+
+Pass 6 was stopped in its global route, and the new tree has not been routed.
+
 Open
 ----
 
