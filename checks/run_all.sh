@@ -12,7 +12,8 @@ any of them fails or cannot run:
   reset_xprop on rtl/, on SYNTH_NETLIST and on FINAL_NETLIST (a whole frame each)
   scan_shift on FINAL_NETLIST with CHAIN_REPORT
   clock_tree on CLOCK_DB at slow, typical and fast, in func and shift mode
-Each path can be set in the environment. Logs go to build/checks/run_all/.
+Each path can be set in the environment. Logs go to RUN_ALL_LOGS, build/checks/run_all/
+unless set.
 
 Seen to fail:
   on a scratch build with a quick stock clock tree (reset_xprop_final and all six clock_tree runs failed),
@@ -24,7 +25,7 @@ case "${1:-}" in -h|--help) usage; exit 0 ;; esac
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
-logs=build/checks/run_all
+logs=${RUN_ALL_LOGS:-build/checks/run_all}
 mkdir -p $logs || { echo "$check: cannot create $logs"; echo "$check: FAIL"; exit 1; }
 
 SYNTH_NETLIST=${SYNTH_NETLIST:-build/flow/synth.v}

@@ -1,70 +1,97 @@
-# Timing ECO rounds of sctcm_dec
+# Timing ECO of sctcm_dec at 8.5 ns
+source [file dirname [info script]]/load.tcl
+source $flow_dir/repair_round.tcl
+set ::clock_tree_built 1
 set out $::env(ECO_OUT)
-set base $::env(ECO_BASE)
 set round_limit $::env(ECO_ROUNDS)
 set budget_stop $::env(ECO_BUDGET_STOP)
-set openroad $::env(OPENROAD)
-set table $out/rounds.txt
-
-# start from a copy of the base
 file mkdir $out
-file delete -force $table $out/start_cells.txt
-file copy -force $base $out/round_0.odb
+load_stage $::env(ECO_BASE)
+set block [ord::get_db_block]
+set period [get_property [get_clocks dec_clk] period]
 
-# Read the figures of a table row by column name.
-proc row_figures {line} {
-  set names {round period setup_ns tns_ns failing hold_slow hold_fast touched total percent antenna markers minutes}
-  set figures [dict create]
-  foreach name $names value $line {
-    dict set figures $name $value
-  }
-  return $figures
+# Record the base's cells, which the budget counts against.
+set start [cell_states]
+set counted [dict size $start]
+set table $out/rounds.txt
+set file [open $table w]
+puts $file [format "%-8s %6s %9s %10s %7s %10s %10s %8s %8s %7s %8s %7s %8s" round period setup_ns tns_ns failing \
+  hold_slow hold_fast touched total percent antenna markers minutes]
+close $file
+
+# Append a round to the table and return the percentage of the base's cells touched so far.
+proc log_round {name figures touched} {
+  global start counted table period
+  set total [dict size [cell_changes $start [cell_states]]]
+  set percent [expr {100.0 * $total / $counted}]
+  set minutes [expr {([clock seconds] - $::stage_start) / 60.0}]
+  set row [format "%-8s %6.2f %9.3f %10.1f %7d %10.3f %10.3f %8d %8d %7.2f %8d %7d %8.1f" $name $period \
+    [dict get $figures setup_ns] [dict get $figures tns_ns] [dict get $figures failing] \
+    [dict get $figures hold_slow] [dict get $figures hold_fast] $touched $total $percent \
+    [dict get $figures antenna] [dict get $figures markers] $minutes]
+  set file [open $table a]
+  puts $file $row
+  close $file
+  puts "eco: $row"
+  return $percent
 }
 
-# Run rounds until one gains nothing, timing is met, the budget runs short or the limit is reached.
-set kept 0
-set previous {}
-for {set round 1} {$round <= $round_limit} {incr round} {
-  set ::env(REPAIR_INPUT) $out/round_[expr {$round - 1}].odb
-  set ::env(REPAIR_OUTPUT) $out/round_$round.odb
-  set ::env(REPAIR_ROUND) eco$round
-  set ::env(REPAIR_TABLE) $table
-  set ::env(REPAIR_REFERENCE) $out/start_cells.txt
-  puts "eco: round $round"
-  exec {*}$openroad flow/repair_routed.tcl 2>@1 | tee $out/round_$round.log >@ stdout
-
-  set file [open $table]
-  set figures [row_figures [lindex [split [string trim [read $file]] \n] end]]
-  close $file
-  set worst_hold [expr {min([dict get $figures hold_slow], [dict get $figures hold_fast])}]
-
-  # Keep a round only if it gained setup slack, total negative slack or hold slack.
-  if {$previous ne ""} {
-    set setup_gain [expr {[dict get $figures setup_ns] - [dict get $previous setup_ns]}]
-    set total_gain [expr {[dict get $figures tns_ns] - [dict get $previous tns_ns]}]
-    set hold_gain [expr {$worst_hold - min([dict get $previous hold_slow], [dict get $previous hold_fast])}]
-    if {$setup_gain < 0.01 && $total_gain < 1.0 && $hold_gain < 0.005} {
-      puts "eco: round $round gained nothing, round $kept is kept"
-      break
-    }
+# Route the base again from fresh global routes, with the fill taken out. The router cannot
+# take the stored wires of a database that it reads back (flow/repair_round.tcl), and the
+# rounds below need its own wires in this session. Cells, clock tree and pins stay as they are.
+remove_fillers
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set kept $round
-  set previous $figures
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations 40 -congestion_report_file $out/reroute_congestion.rpt
+route_detail $out/reroute.drt_violations.rpt
+set before [cell_states]
+set antenna [repair_antenna_rounds $out/reroute.antennas $out/reroute.drt_violations.rpt 4]
+set touched [dict size [cell_changes $before [cell_states]]]
+global_connect
+write_db $out/reroute.odb
+set figures [extract_outside $out/reroute.odb $out/reroute]
+dict set figures antenna $antenna
+dict set figures markers [router_markers $out/reroute.drt_violations.rpt]
+log_round reroute $figures $touched
+set previous $figures
+
+# Repair in rounds until timing is met, a round gains nothing, the budget runs short or the
+# limit is reached. A round that gains nothing cannot be taken back in this session, so it
+# stays in the result and in the table.
+for {set round 1} {$round <= $round_limit} {incr round} {
+  set figures [repair_round "eco round $round" $out/round_$round]
+  set percent [log_round round$round $figures [dict get $figures touched]]
+  set worst_hold [expr {min([dict get $figures hold_slow], [dict get $figures hold_fast])}]
   if {[dict get $figures setup_ns] >= 0 && $worst_hold >= 0} {
     puts "eco: timing met in round $round"
     break
   }
-  if {[dict get $figures percent] >= $budget_stop} {
-    puts "eco: [dict get $figures percent]% of the cells touched, no further round"
+  set setup_gain [expr {[dict get $figures setup_ns] - [dict get $previous setup_ns]}]
+  set total_gain [expr {[dict get $figures tns_ns] - [dict get $previous tns_ns]}]
+  set hold_gain [expr {$worst_hold - min([dict get $previous hold_slow], [dict get $previous hold_fast])}]
+  if {$setup_gain < 0.01 && $total_gain < 1.0 && $hold_gain < 0.005} {
+    puts "eco: round $round gained nothing, no further round"
     break
   }
+  if {$percent >= $budget_stop} {
+    puts "eco: $percent% of the base's cells touched, no further round"
+    break
+  }
+  set previous $figures
 }
 
-# Copy the kept round as the final database, layout and netlist.
-if {$kept == 0} {
-  error "eco: no round gained on the base"
-}
-foreach kind {odb def v} {
-  file copy -force $out/round_$kept.$kind $out/final.$kind
-}
-puts "eco: round $kept written as $out/final.odb"
+# Fill and write the ECO database, layout and netlist.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells $fill_cells $out/final.v
+puts "eco: wrote $out/final.odb after [format %.1f [expr {([clock seconds] - $::stage_start) / 60.0}]] minutes"

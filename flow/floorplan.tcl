@@ -200,12 +200,36 @@ foreach inst $macros {
 
 # Cut the rows under macros and their halos. cut_rows takes one halo for every macro, so the
 # rows are cut here from each macro's own halo.
-set keep_outs [lmap inst $macros {
+proc keep_out {inst} {
   set box [$inst getBBox]
-  set halo_box [$inst getHalo]
-  list [expr {[$box xMin] - [$halo_box xMin]}] [expr {[$box yMin] - [$halo_box yMin]}] \
-    [expr {[$box xMax] + [$halo_box xMax]}] [expr {[$box yMax] + [$halo_box yMax]}]
-}]
+  set halo [$inst getHalo]
+  return [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+}
+set keep_outs [lmap inst $macros {keep_out $inst}]
+
+# Keep rows out of the thin bands between two macros whose pins face away from the band. Cells
+# there reach the rest of the design only along the band, and global routing sent their nets
+# around the macros (pass 7: a 110 um net with 4.5 mm of route between symbol bank 7 and
+# extrinsic bank 1). A blockage there instead left rows that the tree builder filled, and the
+# legalizer then moved cells up to 498 um (pass 8). A macro's pins are on its bottom edge, or on
+# its top edge when mirrored (MX).
+foreach lower $macros {
+  lassign [keep_out $lower] lower_x0 - lower_x1 lower_y1
+  foreach upper $macros {
+    lassign [keep_out $upper] upper_x0 upper_y0 upper_x1 -
+    set x0 [expr {max($lower_x0, $upper_x0)}]
+    set x1 [expr {min($lower_x1, $upper_x1)}]
+    set gap [expr {$upper_y0 - $lower_y1}]
+    if {$x1 <= $x0 || $gap <= 0 || $gap >= [um $band_min_height]} continue
+    if {[$lower getOrient] eq "MX" || [$upper getOrient] eq "R0"} continue
+    lappend keep_outs [list $x0 $lower_y1 $x1 $upper_y0]
+    puts [format "floorplan: band of %.2f um without rows from %.2f to %.2f um at %.2f um" \
+      [expr {double($gap) / [um 1]}] [expr {double($x0) / [um 1]}] [expr {double($x1) / [um 1]}] \
+      [expr {double($lower_y1) / [um 1]}]]
+  }
+}
+
 set row_count 0
 set segment_count 0
 foreach row [$block getRows] {

@@ -52,7 +52,7 @@ set aspect_ratio 1.5
 set core_margin 10.0
 set halo_x 40.0
 set halo_y {symbol 30.0 extrinsic 20.0 window 40.0}
-set symbol_channel 120.0
+set symbol_channel 140.0
 set crossbar_channel 120.0
 set alpha_channel 120.0
 set packer_gap 80.0
@@ -62,6 +62,7 @@ set east_corridor 120.0
 set pair_gap 120.0
 set mouth_depth 60.0
 set row_min_width 160.0
+set band_min_height 60.0
 set pin_reach 40.0
 
 # Track pitches follow the cell grid (0.48 um sites, 3.78 um rows of nine 0.42 um tracks).
@@ -109,7 +110,12 @@ set max_wire_length 500
 set setup_margin 0.0
 set hold_margin 0.03
 
+# Repair on routed wires aims a little past the period, because the changed nets are timed
+# without wires until they are extracted again.
+set routed_setup_margin 0.05
+set routed_repair_rounds 2
+
 # global route
 set route_fanout_limit 500
-set layer_adjustment {Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set layer_adjustment {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 

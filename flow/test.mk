@@ -39,13 +39,22 @@ test-early: $(FLOW_OUT)/5_1_gpl.odb
 $(FLOW_OUT)/power_sources.toml: flow/power_sources.tcl $(FLOW_OUT)/4_pdn.odb
 	$(OPENROAD) flow/power_sources.tcl 2>&1 | tee $(FLOW_OUT)/power_sources.log
 
-# Full sign-off: the whole build to GDS and views, the sign-off command, then the project's own checks
+# Full sign-off of both revisions: the whole build to GDS and views, the ECO on the routed
+# base, the sign-off command on each, then the project's own checks on each database
 .PHONY: signoff
-signoff: $(FLOW_OUT)/final.gds $(VIEWS_OUT)/views.done $(FLOW_OUT)/power_sources.toml
+signoff: $(FLOW_OUT)/final.gds $(VIEWS_OUT)/views.done $(FLOW_OUT)/power_sources.toml \
+  $(ECO_OUT)/final.gds $(ECO_OUT)/budget.rpt $(ECO_VIEWS_OUT)/views.done
 	cmp $(FLOW_OUT)/power_sources.toml signoff/sctcm_dec.power.toml || \
 	  { echo "signoff: signoff/sctcm_dec.power.toml differs from the grid's feed points in $(FLOW_OUT)"; exit 1; }
-	signoff run signoff/sctcm_dec.toml -j $(TEST_JOBS); status=$$?; \
-	CHECK_DB=$(FLOW_OUT)/final.odb FLOORPLAN_DB=$(FLOW_OUT)/2_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | \
-	  tee $(FLOW_OUT)/check_floorplan_final.log || status=1; \
+	status=0; \
+	signoff run signoff/sctcm_dec.toml -j $(TEST_JOBS) || status=1; \
+	signoff run signoff/sctcm_dec_eco.toml -j $(TEST_JOBS) || status=1; \
+	for revision in $(FLOW_OUT) $(ECO_OUT); do \
+	  CHECK_DB=$$revision/final.odb FLOORPLAN_DB=$(FLOW_OUT)/2_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl \
+	    > $$revision/check_floorplan_final.log 2>&1 || status=1; \
+	  tail -n 20 $$revision/check_floorplan_final.log; \
+	done; \
 	checks/run_all.sh || status=1; \
+	RUN_ALL_LOGS=build/checks/run_all_eco FINAL_NETLIST=$(ECO_OUT)/final.v CLOCK_DB=$(ECO_OUT)/final.odb \
+	  CHAIN_REPORT=$(FLOW_OUT)/scan_chains.rpt checks/run_all.sh || status=1; \
 	exit $$status

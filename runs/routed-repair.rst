@@ -136,22 +136,53 @@ tree uses taps of 250 sinks, at most 8 a domain, as in pass 4. The synthesis
 and wire model of pass 5 stay in. No pass with exactly the committed flow
 has been routed yet.
 
-ECO stage
----------
+Routing a database that was read back
+-------------------------------------
 
-``make eco`` copies the routed base and runs rounds of ``flow/repair_routed.tcl``
-at 8.5 ns through ``flow/eco.tcl``, logging setup WNS, TNS, failing endpoints,
-worst hold and the cells touched in each round. No round has completed, for
-the routing fault above, so there is no ECO database, no round table and no
-ECO sign-off yet. ``signoff/sctcm_dec_eco.toml`` passes ``signoff validate``.
-The budget check ``checks/eco_budget.tcl`` was seen to fail on a missing
-database and on a pair of databases that differ far beyond the budget
-(``build/eco_budget_check``, the clock-tree and routed databases of pass 4)::
+The first post-route repair was a stage of its own that read the routed
+database, repaired, and routed the changed nets. On pass 4 the router stopped
+before its first pass, on 195 nets that have no diagonal wire::
 
-    eco_budget: FAIL, cannot read build/nothing.odb
-    eco_budget: FAIL, 43.20% of the base's cells touched (limit 3.0%)
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(141.36, 249.61) end=(141.6, 247.8), layer Metal2 on net tie_net_190
 
-It has not yet been seen to pass on a real ECO.
+The stored wire of ``tie_net_190`` holds a horizontal path ending at
+(141.60, 247.80) and then a vertical path from (141.36, 247.80) to a point
+with its own extension of zero at (141.36, 249.61). The router's reader pairs
+such a point with a coordinate of the path before. Every failing net had a
+point of this kind. The router writes them itself at pin access, so a
+database that it has routed cannot be routed again after it is read back.
+
+Three ways round it were run on pass 4's routed database
+(``build/wirefix``, ``build/rep4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Outcome
+   * - rewrite 1,947 wires with plain points, patch rectangles dropped
+     - no DRT-1010, but 273 nets left open at SRAM pins (DRT-0206), because the
+       rectangles had joined off-grid pins
+   * - the same with the patch rectangles kept
+     - no DRT-1010, markers 2,288, 244, 214 in three passes, then DRT-0206 on
+       three nets whose driver stub was cut off (``net11357``, ``net12126``,
+       ``net15974``)
+   * - clear every signal wire and route the whole block from its guides
+     - see below
+
+So a repair round now runs in the session that routed the block, where the
+router keeps its own wires and routes only the nets that changed, as the
+antenna rounds of pass 4 already did. ``flow/drt.tcl`` routes, repairs
+antennas, writes ``8_2_routed.odb``, and then runs up to two rounds of
+``repair_round`` (``flow/repair_round.tcl``): time the routed wires, repair
+design rules, setup (margin 0.05 ns, ``routed_setup_margin``) and hold with
+the clock tree's cells and nets marked dont-touch, legalize only the new and
+resized cells around locked ones, clear the changed nets, route them, repair
+antennas and time again. The extraction runs in a session of its own
+(``flow/extract.tcl``), because extraction changes the stored wires under the
+router. The 8.5 ns ECO (``flow/eco.tcl``) reads the routed base, clears its
+wires, routes it again from a fresh global route with cells, tree and pins
+unchanged, and then runs the same rounds in that session.
 
 Tap balancing
 -------------
@@ -180,9 +211,5 @@ Pass 6 was stopped in its global route, and the new tree has not been routed.
 Open
 ----
 
-* A post-route repair round that completes, and the sign-off command on its
-  result.
-* The balancing of the taps adds a fixed delay per buffer and cannot take a
-  buffer away. It should add a part of the chain in each round.
 * The clock skew over flip-flop and SRAM pins is 0.650 ns on pass 3
   (``clock-tree-sinks.rst``), against 0.6 ns.

@@ -1,0 +1,251 @@
+# Timing repair rounds on routed wires
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set skipped_masters {sg13g2_fill_* sg13g2_decap_*}
+
+proc skipped {inst} {
+  set name [[$inst getMaster] getName]
+  foreach pattern $::skipped_masters {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Record master, place and orientation of each cell, fill aside.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[skipped $inst]} continue
+    lassign [$inst getLocation] x y
+    dict set states [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+  return $states
+}
+
+# Count the cells that differ between two records: added, removed, resized and moved.
+proc cell_changes {before after} {
+  set changed [dict create]
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      dict set changed $name 1
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# Record the pins of each signal net.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Extract a routed database in a session of its own and return its figures. Extraction stays
+# out of the routing session, because it changes the stored wires under the router.
+proc extract_outside {database base} {
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_BASE) $base
+  exec openroad -exit -no_init -no_splash -threads [thread_count] $::flow_dir/extract.tcl >& $base.log
+  set file [open $base.figures]
+  set figures [read $file]
+  close $file
+  puts [format "extract %s: setup %.3f ns, TNS %.1f ns, %d endpoints, hold %.3f slow %.3f fast" \
+    [file tail $base] {*}[dict values $figures]]
+  return $figures
+}
+
+# Check antennas on the routed wires and return the count of nets over the ratio.
+proc antenna_nets {file} {
+  tee -variable log [list check_antennas -report_file $file]
+  if {![regexp {Found (\d+) net violations} $log -> count]} {
+    error "repair: no net count in the antenna check's output"
+  }
+  return $count
+}
+
+# Repair antennas with diodes or jumpers and route again, until none is left or the rounds run
+# out. Each repair aims 20% under the limit, because the rerouted nets can break it again.
+proc repair_antenna_rounds {base violations rounds} {
+  set count [antenna_nets ${base}_0.rpt]
+  puts "antennas: round 0, $count nets over the ratio"
+  for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    check_placement -verbose
+    route_detail $violations
+    set count [antenna_nets ${base}_$round.rpt]
+    puts "antennas: round $round, $count nets over the ratio"
+  }
+  return $count
+}
+
+proc route_detail {report} {
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
+  detailed_route -droute_end_iter 40 -output_drc $report -verbose 1
+}
+
+# Count the router's markers in its last report.
+proc router_markers {report} {
+  set markers 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[string match violation* $line]} {
+        incr markers
+      }
+    }
+    close $file
+  }
+  return $markers
+}
+
+# Hold the clock tree as it is: its buffers and inverters and every net that they or the clock
+# gates drive. The gates themselves stay free, because a dont-touch gate stops repair_design on
+# the scan enable net that reaches it (RSZ-3006). The marks go in the database, since names
+# with escaped brackets do not match in get_cells.
+proc hold_clock_tree {hold} {
+  set block [ord::get_db_block]
+  set insts 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set tree [expr {[string match clock_* [$inst getName]] || [string match clkbuf_* [$inst getName]]}]
+    if {$tree} {
+      $inst setDoNotTouch $hold
+      incr insts
+    }
+    if {$tree || [[$inst getMaster] getName] eq $::clock_gate_cell} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach port {dec_clk hclk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  foreach net [lsort -unique $nets] {
+    $net setDoNotTouch $hold
+  }
+  return [list $insts [llength [lsort -unique $nets]]]
+}
+
+# One round: time the routed wires, repair design rules, setup and hold with the clock tree
+# held, legalize only the new and resized cells, route the changed nets, repair antennas, and
+# time the result. Returns the figures after the round and the cells that it touched.
+# A round must follow a detailed route in the same session. The router misreads the wires of a
+# database that it reads back (DRT-1010 on stored points with their own extension, then
+# DRT-0206 on nets that it leaves open), while in its own session it routes only what changed.
+proc repair_round {label base} {
+  global signal_layers layer_adjustment routed_setup_margin hold_margin
+  set block [ord::get_db_block]
+
+  # time the input
+  write_db $base.input.odb
+  set figures [extract_outside $base.input.odb $base.before]
+  foreach corner $::corners {
+    read_spef -corner $corner $base.before.$corner.spef
+  }
+  if {[dict get $figures setup_ns] >= $routed_setup_margin && [dict get $figures hold_slow] >= 0 &&
+      [dict get $figures hold_fast] >= 0} {
+    puts "$label: timing met on the input, nothing to repair"
+    return [dict merge $figures [dict create touched 0 antenna 0 markers 0 changed {}]]
+  }
+
+  lassign [hold_clock_tree 1] clock_insts clock_nets
+  puts "$label: $clock_insts clock cells and $clock_nets clock nets held"
+
+  # Lock every placed cell, so that only new and resized cells move in legalization.
+  set before_cells [cell_states]
+  set before_pins [net_pins]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked [$inst getName]
+    }
+  }
+
+  # repair on the extracted wires
+  foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  repair_design -match_cell_footprint
+  repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
+
+  # Legalize the new and resized cells around the locked ones. Buffers that the repair
+  # removed are gone from the block, so cells are found by name.
+  set held {}
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Clear the wires of each net whose pins changed or moved.
+  set touched [cell_changes $before_cells [cell_states]]
+  set after_pins [net_pins]
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $after_pins $name]} continue
+    set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [dict get $after_pins $name]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $touched [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "$label: [dict size $touched] cells changed, $rerouted nets to route again"
+
+  # route the changed nets
+  global_route -end_incremental -allow_congestion -congestion_report_file $base.congestion.rpt
+  route_detail $base.drt_violations.rpt
+
+  # Release the tree before the antenna repair, which may put a diode on a clock net (ODB-0373).
+  hold_clock_tree 0
+  set antenna [repair_antenna_rounds $base.antennas $base.drt_violations.rpt 3]
+  set markers [router_markers $base.drt_violations.rpt]
+  global_connect
+
+  # time the result
+  write_db $base.output.odb
+  set figures [extract_outside $base.output.odb $base.after]
+  set touched [cell_changes $before_cells [cell_states]]
+  return [dict merge $figures [dict create touched [dict size $touched] antenna $antenna markers $markers \
+    changed [dict keys $touched]]]
+}
