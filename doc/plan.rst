@@ -710,7 +710,7 @@ only.
      - keeps cells clear of the bank ends, so that routes can pass round them
    * - Halo, north and south of a symbol bank
      - 30 um
-     - leaves a 60 um strip of rows in each symbol channel for about 400
+     - leaves an 80 um strip of rows in each symbol channel for about 400
        capture and write flip-flops. With 20 um, branch-metric logic crowded
        into the wider strip, and the slot overflowed.
    * - Halo, north and south of an extrinsic bank
@@ -732,9 +732,14 @@ only.
      - north-south nets between the middle band and the edges. At 40 um it
        was a hot spot of the first global routes.
    * - Symbol channel
-     - 120 um
+     - 140 um
      - capture and write flip-flops, hold and tie cells, and about 200 buses
-       leaving each mouth on Metal3 and Metal5
+       leaving each mouth on Metal3 and Metal5. At 120 um the first global
+       route of worker 1's channel overflowed by up to 3,536 (passes 8 and 9).
+   * - Band between two macros whose pins face away from it
+     - no rows below 60 um
+     - cells in such a band reach the rest of the design only along it, and
+       their nets were routed round the macros (pass 7)
    * - Crossbar channel
      - 120 um
      - crossbar, QPP generators and sequencer

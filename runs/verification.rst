@@ -79,26 +79,26 @@ of the bench.
        and ``half_end`` stays low. The registers without an enable take new
        values, but each is rewritten in the first cycles of the next frame,
        before the first forward load at count 5. Only power changes.
-     - undecided
+     - undecided (invariant proof, see below)
    * - 19, ``siso_worker.sv``: worker 0's ``fwd_branch_valid`` stuck at 1
      - The reversal buffer is also written outside forward steps 0 to 511.
        The writes at steps 512 to 543 go to the slot that the same cycle
        reads, and a read in the cycle of a write returns the old word. The
        writes after step 543 and before step 0 of the next half are
        rewritten by window 0 before the backward pass reads any slot.
-     - undecided
+     - undecided (invariant proof, see below)
    * - 96, ``siso_worker.sv``: worker 0's ``fwd_branch_valid`` never reset
      - After ``dec_rst_n`` the flag can hold 1 until the worker's first clock
        of the next frame, which writes one stale word to slot 0. Forward
        step 0 rewrites slot 0 before it is read.
-     - undecided
+     - undecided, its invariant proof was not run
    * - 99, ``sym_banks.sv``: symbol bank 7 enabled in every cycle
      - The write enable is unchanged, so only reads are added, in cycles in
        which no unit uses bank 7. Every symbol word that worker 1 uses is
        read from the bank in its own cycle, at the same address as without
        the mutant. The packer reads only even-parity banks, and the outer
        code takes no symbol metrics. Only power changes.
-     - undecided
+     - undecided, no invariants written
    * - 105, ``dec_seq.sv``: ``half_q`` never reset
      - After ``dec_rst_n`` the half-iteration count keeps its old value
        while no frame decodes. Every frame start loads it with 0. While idle
@@ -106,7 +106,7 @@ of the bench.
        running frame, and the forward address is held at 0. The a-priori
        register takes bank data instead of 0, but it is rewritten with 0
        before the first reversal-buffer write at count 4.
-     - undecided
+     - undecided (invariant proof, see below)
    * - 108, ``siso_worker.sv``: worker 1, window bank 1, parity term of
        ``read_here`` stuck at 1
      - The read enable rises also in cycles in which window position bit 5
@@ -160,11 +160,59 @@ model (``build/mutants/mutant_proof_runs/run_108/``).
      - undecided at the time limit
 
 The five undecided proofs fail for one reason. In each of them a few
-registers differ for a while and are rewritten before they are used.
-Signal correspondence finds only registers that are equal in every cycle,
-so it cannot close the induction. A proof of these would need written
-invariants of the form "equal, or not read before it is rewritten", which
-have not been written yet.
+registers differ for a while and are rewritten before they are used, so
+signal correspondence finds no equality that closes the induction. For 18,
+19, 96 and 105 these registers are now described by written invariants in
+``tb/mutant_proof/invariants_*.sv``. Each one states that a register is
+equal in both copies, or that the count and the stage flags show that it is
+not read before it is rewritten. ``tb/mutant_proof/prove_invariants.sh
+NUMBER`` adds them to the miter as assertions. ABC's ``scorr`` takes each
+assertion as a candidate constant, so the invariants and the register
+equalities are proved by one induction, and ``dprove`` follows. A proof that
+does not end in a proved miter within 28 minutes fails. The invariants of 18
+are written by ``tb/mutant_proof/write_worker_clock_invariants.py``. The
+figures below are from ``build/h_mut2/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Invariants
+     - Outcome
+   * - 105
+     - 69, all proved (``run_105``, 4,110 latches left)
+     - undecided, ``dprove`` ends undecided after 470 s. The window-bank
+       write data, and so the forward recursion metrics, are not proved
+       equal.
+   * - 19
+     - 113, slot liveness and flag decoding proved except one slot
+       (``run_19``)
+     - undecided at 28 minutes. The read of the reversal buffer and every
+       stage after it stay unproved.
+   * - 18
+     - 138, 48 proved (``run_18``)
+     - undecided at 28 minutes, from the first stage of the backward path
+       on
+   * - 96
+     - shares the invariants of 19
+     - not run, since the same stages stay unproved for 19
+   * - 99
+     - none
+     - undecided. An invariant needs the bank-to-worker steering latency,
+       which was not derived.
+
+A raised conflict limit gave the same result for 105 (limit 5,000, 18
+minutes 46 seconds) and did not finish for 19 (limit 10,000, log since
+overwritten). An assertion split into one per register is proved where the
+whole group is not, and grouped results changed from run to run, so the next
+step is one assertion per register in every remaining stage, with the
+recursion metrics and the reversal-buffer read as explicit lemmas. The
+``sym_ready`` control with the invariants of 105 fails as it must, but only
+at the time limit (``control_105/run_ready``), and no run on mutant 107 was
+made with these invariants. The sequencer part of 105 is proved by itself
+with SymbiYosys, by 3-induction on the sequencer alone, gold against mutant
+(``build/h_mut2/seqcheck``). The proofs still start from all registers at 0.
+The five mutants stay listed as weaknesses of the bench.
 
 Design bugs found by the bench
 ------------------------------
