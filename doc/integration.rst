@@ -13,8 +13,8 @@ Views
 =====
 
 ``make views`` builds the views of the base revision in ``build/views``, and
-it rebuilds whatever stage of the flow is out of date. The ECO revision gets
-the same set in ``build/eco/views``. Every file name begins with
+it rebuilds whatever stage of the flow is out of date. ``make eco-views``
+builds the same set for the ECO revision in ``build/eco_views``. Every file name begins with
 ``sctcm_dec``.
 
 .. list-table::
@@ -358,10 +358,11 @@ for tape-out while any of its lines is open.
      - ECO, 8.5 ns
    * - ``signoff run`` result
      - not signed off (last full run: pass 2, SIGNOFF OPEN)
-     - not run, no ECO database
+     - not run, no ECO database of the committed flow
    * - Setup and hold, every mode and corner
      - open: routed pass 4 setup -1.458 ns, hold -0.033 ns
-     - open
+     - open: trial on pass 4, setup -1.096 ns, hold clean (extracted, not
+       sign-off)
    * - Slew, capacitance and fanout
      - open (pass 3 sign-off)
      - open
@@ -382,7 +383,8 @@ for tape-out while any of its lines is open.
      - not run
    * - ECO budget of 3% of instances
      - not applicable
-     - not run
+     - trial on pass 4: 0.97% by the ECO stage's own count; the budget
+       check was not run
    * - View read-back (``checks/views_readback.tcl``)
      - not run on a final set
      - not run

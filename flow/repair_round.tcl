@@ -156,9 +156,11 @@ proc repair_round {label base} {
   global signal_layers layer_adjustment routed_setup_margin hold_margin
   set block [ord::get_db_block]
 
-  # time the input
+  # Time the input. The placement estimate is set first, so that the nets that the repair
+  # changes are timed with their Steiner wires and not with the wire-load model (EST-0027).
   write_db $base.input.odb
   set figures [extract_outside $base.input.odb $base.before]
+  estimate_parasitics -placement
   foreach corner $::corners {
     read_spef -corner $corner $base.before.$corner.spef
   }

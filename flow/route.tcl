@@ -32,30 +32,23 @@ report_corner_slack $out/route_global_slack.rpt
 set clock_cells [get_cells {clock_* clkbuf_*}]
 set_dont_touch $clock_cells
 
-# Repair slew, capacitance and fanout on the global-route parasitics, legalize, and route the
-# changed nets again.
+# Repair slew, capacitance and fanout, then setup, then hold, on the global-route parasitics,
+# and legalize.
 repair_design -match_cell_footprint
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/route_congestion_design.rpt
-estimate_parasitics -global_routing
-report_corner_slack $out/route_design_slack.rpt
-
-# Repair setup, then hold, on the parasitics of the routes that the repaired nets got, then
-# legalize and route the changed nets again. Repairs with the incremental router active
-# stopped with EST-0104 (inconsistent parasitics state), so the routes are brought up to
-# date after each repair.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
-global_route -start_incremental
 detailed_placement
-tee -variable route_log [list global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $out/route_congestion_timing.rpt]
-lassign [route_summary $route_log] overflow wire_length
-puts "route: after repair, overflow $overflow, wire length $wire_length um"
 check_placement -verbose
 unset_dont_touch $clock_cells
 global_connect
+
+# Route the whole block globally again. Routing only the changed nets, with congestion allowed,
+# detoured them through the full symbol channels (pass 10: overflow 219 before the repair and
+# 1,794 after, setup -2.94 ns before and -6.05 ns after).
+tee -variable route_log [list global_route -allow_congestion -congestion_iterations 40 -verbose \
+  -congestion_report_file $out/route_congestion_repaired.rpt]
+lassign [route_summary $route_log] overflow wire_length
+puts "route: after repair, overflow $overflow, wire length $wire_length um"
 
 # Antennas are repaired after detailed routing, where the router's own wires are checked.
 

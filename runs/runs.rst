@@ -120,12 +120,67 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - 3,512
      - not read
      - 60%
+   * - pass 7
+     - ``8e4bf72``, flow of ``df0f1a5``
+     - global route (repair at global route), stopped
+     - 41,192
+     - -0.007 / -0.01
+     - +0.036
+     - 98
+     - -2.27 / -201
+     - 59%
+   * - pass 8
+     - as pass 7, band rows removed, Metal3 adjustment 0.3
+     - global route, stopped
+     - 41,192
+     - -0.183 / -0.70
+     - +0.034
+     - 3,536
+     - -6.45 / -352
+     - 59%
+   * - pass 9
+     - as pass 8, platform wire values
+     - global route, stopped
+     - 41,192
+     - +0.055 / 0
+     - +0.006
+     - 3,646
+     - -2.75 / -89
+     - 59%
+   * - pass 10
+     - as pass 8, symbol channels 140 um (``bebe1ea`` with the route change)
+     - detailed route, stopped at 266 markers
+     - 41,192
+     - +0.030 / 0
+     - +0.045
+     - 219
+     - -2.94 / -249
+     - 59%
+   * - pass 11
+     - as pass 8, synthesis as before ``a583e15``
+     - clock tree failed (DPL-0036)
+     - 40,345
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - pass 12
+     - as pass 10, placement density margin 0
+     - global route, stopped
+     - 41,192
+     - +0.055 / 0
+     - +0.054
+     - 1,818
+     - not read
+     - 59%
 
 Records: the first placement (run 1) in ``first-placement.rst``, the global
 routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
 the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
-in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, the
+in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, passes 7 to
+11 in ``south-channel.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the
 register names that the ``rtl`` comparison paired wrongly in
 ``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in
 ``clock-tree-sinks.rst``, the cells by unit in ``unit-map.rst``, the SRAM read

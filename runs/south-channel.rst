@@ -1,5 +1,5 @@
 Congestion south of the centre line (passes 7 to 11)
-=====================================================
+====================================================
 
 Pass 7 ran the committed flow of ``df0f1a5`` (the synthesis that keeps register
 names, the fitted wire model, delay buffers near their taps) from placement to
@@ -83,6 +83,13 @@ mostly on Metal3 in the symbol channel of worker 1.
      -
      -
      -
+   * - 12
+     - as 10, placement density margin 0 instead of 0.08
+     - 2.072 to 2.874
+     - -0.141
+     - 1,818
+     - 5.45
+     - not read
 
 In passes 8 and 9 the overflow went to 2,620 gcells of zero capacity over
 the south row of symbol banks, where only Metal5 crosses. The router had run
@@ -93,18 +100,68 @@ mostly the symbol read data (``u_sym.bank_rdata``, 327 entries) and worker
 placer pulls into the channel beside the capture flops. Pass 9 rules out the
 wire model as the cause. Pass 10's wider channel cut the overflow by a factor
 of 16 and gave the tightest tree, so it is the committed floorplan
-(``symbol_channel`` 140 um) and was carried on to detailed route.
+(``symbol_channel`` 140 um) and was carried on to detailed route. Pass 12
+spread the cells evenly over the free rows (density margin 0) and overflowed
+eight times more than pass 10, so the channels need their cells packed
+near the pins rather than spread.
 
 The figures come from ``route.log``, ``cts.log`` and ``route_congestion.rpt``
 of each run's folder (``build/pass7``, ``build/pass8``, and scratch copies of
 the repository for passes 9 to 11). Pass 11 was not repeated, so whether the
 earlier synthesis routes better on this floorplan is not known.
 
+Pass 10 through route and detailed route
+----------------------------------------
+
+Pass 10 went on with the committed flow. Its repair at global route
+(72 + 87 buffers, 128 cells resized, 2 hold buffers) was first followed by an
+incremental global route of the changed nets with congestion allowed, as in
+pass 7, and the detours came back. ``flow/route.tcl`` now routes the whole
+block globally again after the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass 10, global route
+     - Overflow
+     - Wire (m)
+     - Setup WNS / TNS (ns)
+     - Hold WNS slow / fast (ns)
+   * - before repair
+     - 219
+     - 5.24
+     - -2.937 / -249.0
+     - -1.029 / -0.943
+   * - after repair, changed nets routed again
+     - 1,794
+     - 5.72
+     - -6.046 / -250.1
+     - +0.042 / -0.200
+   * - after repair, whole block routed again
+     - 894
+     - 5.64
+     - -3.904 / -131.3
+     - -0.895 / -1.049
+
+The hold misses of the last row come from the clock tree's own nets, which
+the fresh global route sent round the full channels. At the fast corner the
+capture clock of ``g_worker[1].u_worker.u_bwd_bm.group_q[3][4]_reg`` passes
+``clock_worker_1_5_1`` (0.329 ns) and ``clock_delay_2016754`` (0.559 ns),
+against about 0.05 ns for each other stage of the branch.
+
+The detailed route of pass 10 did not converge. Its markers went 25,773,
+8,317, 7,286, 576, 301, 274, 269, 269, 269, 266, 266 and 266 in the first 12
+passes (about 50 minutes), and the run was stopped there, so pass 10 has no
+routed database, no repair round and no sign-off.
+
 Open
 ----
 
-* The symbol channels still overflow slightly at the first global route of
-  pass 10 (219, on Metal3 and Metal5), and its slack there is -2.94 ns.
+* The symbol channels still overflow at the first global route of pass 10
+  (219, on Metal3 and Metal5), and the detailed route does not converge
+  (266 markers). The committed flow has no routed database.
+* Clock nets are routed with the signals and take detours in congestion.
+  They should be routed first and kept.
 * The leaf trees still push cells far in legalization (234,546 um in all,
   272.8 um at most, in pass 10), against 53,984 um in pass 4.
 * Worker 1's backward branch-metric logic sits in the symbol channel. A

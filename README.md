@@ -16,12 +16,16 @@ sign-off command, and `make signoff` on a clean checkout repeated it: 25
 checks pass, including DRC and LVS, and the rest stand in `signoff/pending`.
 Since then the flow places the SRAM capture flops and port registers at their
 pins and repairs timing on global-route parasitics, and pass 4 routed with
-setup at -1.458 ns against -4.70 ns (`runs/routed-repair.rst`). The
-post-route repair round and the 8.5 ns ECO (`make repair`, `make eco`) are
-written but have not completed a run, so `make signoff` still ends at the
-detailed route of the base. The committed flow, with the synthesis that keeps
-register names for the `rtl` comparison, has not been routed yet. The RTL is
-frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`).
+setup at -1.458 ns against -4.70 ns (`runs/routed-repair.rst`). The router
+misreads a routed database that it reads back (DRT-1010), so the repair on
+routed wires now runs in the detailed-route session, and the 8.5 ns ECO routes
+the base again before its repair rounds. A trial of the ECO on pass 4's
+routed database is in `runs/eco-trial.rst`. The committed flow, with the
+synthesis that keeps register names and 140 um symbol channels, does not yet
+route: the symbol channel of worker 1 congests, and the detailed route of
+pass 10 stopped at 266 markers (`runs/south-channel.rst`). So there is no
+routed database of the committed flow, no ECO database and no new sign-off
+run. The RTL is frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
@@ -40,19 +44,19 @@ the sign-off command.
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off, `8e4bf72` (`runs/verification.rst`) |
 | Cells after synthesis | about 31,000 planned | 41,192 | synthesis of `a583e15` |
 | SRAM macros | 14 | 14 | pass 2 |
-| Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,406 um2) | floorplan of `a583e15` (pass 5) |
-| Starting utilization | 52% | 51.96% | floorplan of `a583e15` (pass 5) |
+| Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,406 um2) | floorplan of pass 10 |
+| Starting utilization | 52% | 51.96% | floorplan of pass 10 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | pass 2 |
 | Setup at 8.8 ns, slow corner | no negative slack | -1.458 ns (39 endpoints) | pass 4, extracted |
 | Hold, every corner | no negative slack | -0.033 ns slow, -0.019 ns fast | pass 4, extracted |
-| Clock insertion, slow corner | at most 3.0 ns | 2.21 to 2.86 ns | pass 3, `checks/clock_tree.tcl` |
+| Clock insertion, slow corner | at most 3.0 ns | 2.21 to 2.86 ns (pass 10 tree at the estimate: 2.19 to 2.63 ns) | pass 3, `checks/clock_tree.tcl` |
 | Clock skew, slow corner | at most 0.6 ns | 0.650 ns (flip-flop and SRAM pins) | pass 3, `checks/clock_tree.tcl` |
 | Static IR drop | at most 3% per rail | 0.44% VDD, 0.24% VSS | pass 2 sign-off |
 | Power (workload) | none | 116 mW | pass 2 sign-off |
 | DRC and LVS | clean | clean | pass 2 sign-off |
 | Antenna | clean | 3 nets over | pass 4, `check_antennas` |
 | `rtl` comparison | pass | passes on the synthesis of `a583e15` | `runs/rtl-comparison.rst` |
-| ECO at 8.5 ns | signs off within 3% of instances | no ECO database yet | |
+| ECO at 8.5 ns | signs off within 3% of instances | trial on pass 4: -1.096 ns, hold clean, 0.97% of cells | `runs/eco-trial.rst`, `build/eco_test4` |
 
 The `sctcm_dec:rtl` row stays open until a routed pass from the new
 synthesis is signed. The five mutants that survive at `8e4bf72` besides the
@@ -81,15 +85,18 @@ steps and takes about 8 minutes on 8 cores.
 
 Flow stages are make targets, each writing a database under `build/flow/`:
 `synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `grt`, then `cts`,
-`route`, `drt`, `finish`, `gds` and `views`. `make repair` (a repair round on
-the routed base) and `make eco` (rounds at 8.5 ns on a copy of the routed base,
-with the budget check `checks/eco_budget.tcl`) are written but not yet part of
-`make signoff`. A stage reruns only when the
-content of its inputs changes. `make signoff` builds to GDS and views, runs the
-sign-off command and then `checks/run_all.sh`, the project's own checks of
-what the command does not measure (reset simulation in four states, scan
-shift through every chain, clock insertion and skew over the flip-flop and SRAM
-clock pins). `make views` also reads each view back with
+`route`, `drt` (detailed route, antenna repair and up to two timing repair
+rounds on the extracted wires), `finish`, `gds` and `views`. `make eco`
+routes a copy of the routed base again and repairs it in rounds at 8.5 ns
+(`build/eco/`, round table `rounds.txt`), with the budget check
+`checks/eco_budget.tcl`, and `make eco-views` writes the ECO's views. A stage
+reruns only when the content of its inputs changes. `make signoff` builds both
+revisions to GDS and views, runs the sign-off command on
+`signoff/sctcm_dec.toml` and `signoff/sctcm_dec_eco.toml`, the floorplan
+check on both databases, and `checks/run_all.sh` on each, the project's own
+checks of what the command does not measure (reset simulation in four states,
+scan shift through every chain, clock insertion and skew over the flip-flop
+and SRAM clock pins). `make views` also reads each view back with
 `checks/views_readback.tcl`. The block is flat, so
 no timing script across levels is needed.
 
