@@ -361,7 +361,7 @@ for tape-out while any of its lines is open.
      - not run, no ECO database of the committed flow
    * - Setup and hold, every mode and corner
      - open: routed pass 4 setup -1.458 ns, hold -0.033 ns
-     - open: trial on pass 4, setup -1.096 ns, hold clean (extracted, not
+     - open: trial on pass 4, setup -0.318 ns, hold clean (extracted, not
        sign-off)
    * - Slew, capacitance and fanout
      - open (pass 3 sign-off)
@@ -383,8 +383,7 @@ for tape-out while any of its lines is open.
      - not run
    * - ECO budget of 3% of instances
      - not applicable
-     - trial on pass 4: 0.97% by the ECO stage's own count; the budget
-       check was not run
+     - trial on pass 4: 1.06%, ``checks/eco_budget.tcl`` passes
    * - View read-back (``checks/views_readback.tcl``)
      - not run on a final set
      - not run

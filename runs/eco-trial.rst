@@ -40,13 +40,31 @@ and resized cells, routes the changed nets and repairs antennas.
      - 506 (0.97%)
      - 6
      - 0
+   * - round 2
+     - -0.318 / -1.2
+     - 11
+     - +0.076 / +0.031
+     - 550 (1.06%)
+     - 2
+     - 0
 
 Lines from ``eco.log``::
 
     eco: reroute    8.50    -2.397      -41.4      80     -0.051     -0.118      274      274    0.53        7       0     72.7
     eco: round1     8.50    -1.096       -4.6      18      0.092      0.032      232      506    0.97        6       0    115.3
+    eco: round2     8.50    -0.318       -1.2      11      0.076      0.031       48      550    1.06        2       0    152.3
 
-Round 1 resized 84 cells and 9 more for slew, inserted 24 buffers for
+The round limit of the trial was two, so the stage wrote round 2 as its
+result after 152 minutes. ``checks/eco_budget.tcl`` on pass 4's routed
+database against the trial's result agrees with the stage's own count::
+
+    added           456
+    resized          94
+    touched         550
+    base          52017
+    eco_budget: PASS, 1.06% of the base's cells touched (limit 3.0%)
+
+This is the first time the budget check has been seen to pass. Round 1 resized 84 cells and 9 more for slew, inserted 24 buffers for
 design rules and 44 for hold, and swapped pins on 37 cells. Its incremental
 detailed route ran without DRT-1010 and ended with 0 markers (6,817, 587,
 439, 9, 0), which confirms that rounds in the router's own session work.
@@ -63,7 +81,8 @@ been run through a round.
 What was not done
 -----------------
 
-* The antenna rounds leave 6 or 7 nets over the ratio after three or four
+* The antenna rounds leave 2 to 7 nets over the ratio after three or four
   rounds.
 * The route again from a fresh global route takes 73 minutes on 4 threads.
-* No fill, GDS, budget check or sign-off was run on the trial.
+* The trial still misses 8.5 ns by 0.318 ns on 11 endpoints. No GDS,
+  views or sign-off were run on it.

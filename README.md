@@ -56,7 +56,7 @@ the sign-off command.
 | DRC and LVS | clean | clean | pass 2 sign-off |
 | Antenna | clean | 3 nets over | pass 4, `check_antennas` |
 | `rtl` comparison | pass | passes on the synthesis of `a583e15` | `runs/rtl-comparison.rst` |
-| ECO at 8.5 ns | signs off within 3% of instances | trial on pass 4: -1.096 ns, hold clean, 0.97% of cells | `runs/eco-trial.rst`, `build/eco_test4` |
+| ECO at 8.5 ns | signs off within 3% of instances | trial on pass 4: -0.318 ns (11 endpoints), hold clean, 1.06% of cells | `runs/eco-trial.rst`, `build/eco_test4` |
 
 The `sctcm_dec:rtl` row stays open until a routed pass from the new
 synthesis is signed. The five mutants that survive at `8e4bf72` besides the
