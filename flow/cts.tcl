@@ -412,28 +412,51 @@ clock_tree_synthesis -clk_nets $leaf_nets \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -dont_use_dummy_load -apply_ndr none
 
-# Move each new tree buffer that the tool dropped off the rows (on a macro or in its halo) or
-# into rows that are already full to the nearest row with a little room, if there is one within
-# leaf_reach, otherwise to the nearest row whatever its fill. Left to the legalizer, buffers dropped on full rows
-# push registers hundreds of microns along the pin channels and across the banks, and moved
-# further than a cluster's size they delay their registers.
+# Move each new tree buffer to the middle of the pins that it drives, leaves first, then each
+# level above once its loads have moved. Use the nearest row with a little room within
+# leaf_reach of that point, else the nearest row whatever its fill. The tool left 221 of 1,297
+# buffers 300 um or more from their loads (pass 13: a leaf in the south symbol channel for
+# registers 450 um north), and those leaves came 0.6 to 0.8 ns late on their long input wires.
+# Left to the legalizer, buffers dropped on full rows push registers along the pin channels.
 set leaf_reach 60.0
-foreach inst [$block getInsts] {
+set pending [lmap inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  set x [microns $x]
-  set y [microns $y]
-  set width [microns [[$inst getMaster] getWidth]]
-  lassign [row_point $x $y $width 1.0] row_x row_y
-  lassign [row_point $x $y $width 0.9] room_x room_y
-  if {abs($room_x - $x) + abs($room_y - $y) <= $leaf_reach} {
-    put_clock_cell $inst $x $y 0.9
-  } elseif {abs($row_x - $x) + abs($row_y - $y) > 1.0} {
-    put_clock_cell $inst $x $y 100.0
-  } else {
-    dict incr used_sites [bin_of $x $y] [expr {round($width / 0.48)}]
+  set inst
+}]
+set placed_buffers [dict create]
+while {[llength $pending] > 0} {
+  set waiting {}
+  foreach inst $pending {
+    set net_loads [loads [[$inst findITerm X] getNet]]
+    set ready 1
+    foreach iterm $net_loads {
+      set load [[$iterm getInst] getName]
+      if {[string match clkbuf_* $load] && ![dict exists $placed_buffers $load]} {
+        set ready 0
+        break
+      }
+    }
+    if {!$ready} {
+      lappend waiting $inst
+      continue
+    }
+    dict set placed_buffers [$inst getName] 1
+    if {[llength $net_loads] == 0} continue
+    lassign [centroid [lmap iterm $net_loads {pin_xy $iterm}]] x y
+    set width [microns [[$inst getMaster] getWidth]]
+    lassign [row_point $x $y $width 0.9] room_x room_y
+    if {abs($room_x - $x) + abs($room_y - $y) <= $leaf_reach} {
+      put_clock_cell $inst $x $y 0.9
+    } else {
+      put_clock_cell $inst $x $y 100.0
+    }
   }
+  if {[llength $waiting] == [llength $pending]} {
+    error "cts: tree buffers that drive each other"
+  }
+  set pending $waiting
 }
+puts "cts: moved [dict size $placed_buffers] tree buffers to their loads"
 
 # Follow a tap's tree to its leaf buffers, those that drive register clock pins.
 proc leaf_buffers {net} {

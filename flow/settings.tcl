@@ -52,7 +52,7 @@ set aspect_ratio 1.5
 set core_margin 10.0
 set halo_x 40.0
 set halo_y {symbol 30.0 extrinsic 20.0 window 40.0}
-set symbol_channel 140.0
+set symbol_channel 170.0
 set crossbar_channel 120.0
 set alpha_channel 120.0
 set packer_gap 80.0
