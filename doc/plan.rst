@@ -732,10 +732,15 @@ only.
      - north-south nets between the middle band and the edges. At 40 um it
        was a hot spot of the first global routes.
    * - Symbol channel
-     - 140 um
-     - capture and write flip-flops, hold and tie cells, and about 200 buses
-       leaving each mouth on Metal3 and Metal5. At 120 um the first global
-       route of worker 1's channel overflowed by up to 3,536 (passes 8 and 9).
+     - 170 um
+     - capture and write flip-flops, hold and tie cells, and the symbol buses
+       that run along the channel on Metal3 and Metal5. About 490 nets
+       cross worker 1's channel near its east mouth, against about 25
+       horizontal tracks in each 7.2 um of height after the layer
+       adjustments. At 140 um that left no room (pass 10: overflow 219), and
+       at 120 um up to 3,536 (passes 8 and 9). The 30 um come from the gaps
+       between the inner symbol row and the backs of the extrinsic and window
+       banks.
    * - Band between two macros whose pins face away from it
      - no rows below 60 um
      - cells in such a band reach the rest of the design only along it, and
@@ -904,7 +909,10 @@ crossbar channel at the die centre. From the root, branches run to the taps:
 the gated and ungated taps of each worker region, the writer's gate and the
 taps of the middle band. The writer's tap also hangs from the root, although
 the trunk passes near it, so that its insertion matches the rest. The tool
-builds the leaf trees below the taps.
+builds the leaf trees below the taps. The flow then moves every buffer of
+those trees to the middle of the pins that it drives, leaves first, because
+the tool left about one buffer in six 300 um or more from its loads, and
+those leaves came up to 0.8 ns late.
 
 The planned insertion is about 2.2 ns at the slow corner (estimate), against
 the limit of 3.0 ns. The longest branch runs from the root to the far corner

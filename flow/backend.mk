@@ -30,7 +30,7 @@ $(FLOW_OUT)/cts.inputs: flow/cts.tcl $(COMMON) $(FLOW_OUT)/5_2_place.odb FORCE
 $(FLOW_OUT)/route.inputs: flow/route.tcl $(COMMON) $(FLOW_OUT)/7_cts.odb FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(FLOW_OUT)/drt.inputs: flow/drt.tcl flow/repair_round.tcl flow/extract.tcl $(COMMON) $(FLOW_OUT)/8_1_route.odb FORCE
+$(FLOW_OUT)/drt.inputs: flow/drt.tcl flow/repair_round.tcl flow/round.tcl flow/extract.tcl $(COMMON) $(FLOW_OUT)/8_1_route.odb FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(FLOW_OUT)/finish.inputs: flow/finish.tcl $(COMMON) $(FLOW_OUT)/8_2_drt.odb FORCE

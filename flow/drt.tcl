@@ -17,20 +17,27 @@ set markers [router_markers $out/drt_violations.rpt]
 puts "drt: $markers markers"
 write_db $out/8_2_routed.odb
 
-# Repair timing on the extracted wires, in rounds, while it gains.
+# Repair timing on the extracted wires, in rounds while it gains, each round in a session of its
+# own that routes the block again.
+set database $out/8_2_routed.odb
 for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
-  set result [repair_round "drt repair $round" $out/drt_repair_$round]
+  set result [repair_round_outside "drt repair $round" $database $out/drt_repair_$round]
+  puts [format "drt: repair round %d, setup %.3f ns, TNS %.1f ns, hold %.3f slow %.3f fast, %d cells touched, %d antenna nets, %d markers" \
+    $round [dict get $result setup_ns] [dict get $result tns_ns] [dict get $result hold_slow] \
+    [dict get $result hold_fast] [dict get $result touched] [dict get $result antenna] [dict get $result markers]]
+  if {[dict get $result touched] == 0} break
+  set database $out/drt_repair_$round.output.odb
   set antenna_nets [dict get $result antenna]
   set markers [dict get $result markers]
-  puts [format "drt: repair round %d, setup %.3f ns, TNS %.1f ns, hold %.3f slow %.3f fast, %d cells touched" \
-    $round [dict get $result setup_ns] [dict get $result tns_ns] [dict get $result hold_slow] \
-    [dict get $result hold_fast] [dict get $result touched]]
-  if {[dict get $result touched] == 0} break
   set worst_hold [expr {min([dict get $result hold_slow], [dict get $result hold_fast])}]
   if {[dict get $result setup_ns] >= 0 && $worst_hold >= 0} break
 }
 
-save_stage 8_2_drt
+file copy -force $database $out/8_2_drt.odb
+set file [open $out/8_2_drt.time w]
+puts $file [expr {[clock seconds] - $::stage_start}]
+close $file
+puts "8_2_drt: wrote $out/8_2_drt.odb from $database"
 
 # report timing on the routed wires
 set figures [extract_outside $out/8_2_drt.odb $out/drt_extracted]

@@ -20,9 +20,8 @@ puts $file [format "%-8s %6s %9s %10s %7s %10s %10s %8s %8s %7s %8s %7s %8s" rou
 close $file
 
 # Append a round to the table and return the percentage of the base's cells touched so far.
-proc log_round {name figures touched} {
-  global start counted table period
-  set total [dict size [cell_changes $start [cell_states]]]
+proc log_round {name figures touched total} {
+  global counted table period
   set percent [expr {100.0 * $total / $counted}]
   set minutes [expr {([clock seconds] - $::stage_start) / 60.0}]
   set row [format "%-8s %6.2f %9.3f %10.1f %7d %10.3f %10.3f %8d %8d %7.2f %8d %7d %8.1f" $name $period \
@@ -35,6 +34,12 @@ proc log_round {name figures touched} {
   puts "eco: $row"
   return $percent
 }
+
+# Keep the base's cell records for the rounds, which run in sessions of their own.
+set reference $out/base_cells.txt
+set file [open $reference w]
+puts $file $start
+close $file
 
 # Route the base again from fresh global routes, with the fill taken out. The router cannot
 # take the stored wires of a database that it reads back (flow/repair_round.tcl), and the
@@ -59,15 +64,17 @@ write_db $out/reroute.odb
 set figures [extract_outside $out/reroute.odb $out/reroute]
 dict set figures antenna $antenna
 dict set figures markers [router_markers $out/reroute.drt_violations.rpt]
-log_round reroute $figures $touched
+log_round reroute $figures $touched [dict size [cell_changes $start [cell_states]]]
 set previous $figures
 
 # Repair in rounds until timing is met, a round gains nothing, the budget runs short or the
-# limit is reached. A round that gains nothing cannot be taken back in this session, so it
-# stays in the result and in the table.
+# limit is reached. A round that gains nothing is kept, and it stays in the table.
+set database $out/reroute.odb
 for {set round 1} {$round <= $round_limit} {incr round} {
-  set figures [repair_round "eco round $round" $out/round_$round]
-  set percent [log_round round$round $figures [dict get $figures touched]]
+  set figures [repair_round_outside "eco round $round" $database $out/round_$round $reference]
+  if {[dict get $figures touched] == 0} break
+  set database $out/round_$round.output.odb
+  set percent [log_round round$round $figures [dict get $figures touched] [dict get $figures total]]
   set worst_hold [expr {min([dict get $figures hold_slow], [dict get $figures hold_fast])}]
   if {[dict get $figures setup_ns] >= 0 && $worst_hold >= 0} {
     puts "eco: timing met in round $round"
@@ -87,11 +94,8 @@ for {set round 1} {$round <= $round_limit} {incr round} {
   set previous $figures
 }
 
-# Fill and write the ECO database, layout and netlist.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells $fill_cells $out/final.v
-puts "eco: wrote $out/final.odb after [format %.1f [expr {([clock seconds] - $::stage_start) / 60.0}]] minutes"
+# Fill and write the ECO database, layout and netlist in a session on the last round's database.
+set ::env(FILL_DB) $database
+set ::env(FILL_OUT) $out/final
+exec openroad -exit -no_init -no_splash -threads [thread_count] $::flow_dir/fill.tcl >& $out/fill.log
+puts "eco: wrote $out/final.odb from $database after [format %.1f [expr {([clock seconds] - $::stage_start) / 60.0}]] minutes"

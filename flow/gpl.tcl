@@ -124,8 +124,98 @@ foreach bterm [$block getBTerms] {
 }
 puts "gpl: $port_flops port registers placed beside their pins"
 
+# Keep logic out of the alpha channels during global placement. Cells there reach the rest of
+# their worker only round a window bank, and the placer filled worker 0's channel with
+# forward-recursion logic whose nets the global route took round the bank (pass 15: setup
+# -3.6 ns at global route). The capture flops placed above stay where they are, and the rows go
+# back to the legalizer and the repairs once global placement is done.
+set window_master [lindex $sram_slots [expr {[lsearch -exact $sram_slots window] + 1}]]
+set channel_blockages {}
+foreach lower [$block getInsts] {
+  if {[[$lower getMaster] getName] ne $window_master || [$lower getOrient] ne "MX"} continue
+  set lower_box [$lower getBBox]
+  foreach upper [$block getInsts] {
+    if {[[$upper getMaster] getName] ne $window_master || [$upper getOrient] ne "R0"} continue
+    set upper_box [$upper getBBox]
+    set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
+    if {$gap <= 0 || $gap > 200 * $dbu || [$upper_box xMin] >= [$lower_box xMax] ||
+        [$lower_box xMin] >= [$upper_box xMax]} continue
+    set halo [[$lower getHalo] xMin]
+    lappend channel_blockages [odb::dbBlockage_create $block [expr {[$lower_box xMin] - $halo}] [$lower_box yMax] \
+      [expr {[$lower_box xMax] + $halo}] [$upper_box yMin]]
+  }
+}
+puts "gpl: [llength $channel_blockages] alpha channels kept free of logic"
+
 # place globally
 global_placement -routability_driven -timing_driven -density $density
+
+# Find the registers that feed a register's data input through logic alone.
+proc source_registers {flop} {
+  set sources {}
+  set seen [dict create]
+  set queue [list [[$flop findITerm D] getNet]]
+  while {[llength $queue] > 0 && [dict size $seen] < 2000} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] isSequential]} {
+        lappend sources $driver
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $sources]
+}
+
+# Pull the registers that hand boundary metrics to the other worker back beside the registers
+# that they are formed from, hold them there and place again. The placer put worker 0's
+# alpha_relative registers beside worker 1, across the four window banks from the alpha
+# registers, and the global route took their inputs round the banks (pass 14: setup -4.75 ns
+# at global route on 14 of them). The crossing itself is a register-to-register hop. The
+# placement is run again in full, since the placer's incremental mode skips a placed design.
+set handoffs 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  set match 0
+  foreach pattern $handoff_registers {
+    if {[string match $pattern $name]} {
+      set match 1
+    }
+  }
+  if {!$match || ![[$inst getMaster] isSequential]} continue
+  set sources [source_registers $inst]
+  if {[llength $sources] == 0} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach source $sources {
+    lassign [$source getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {round($sum_x / [llength $sources])}]
+  set y [expr {round($sum_y / [llength $sources])}]
+  if {[put_near $inst $x $y 1] || [put_near $inst $x $y -1]} {
+    lappend pinned $inst
+    incr handoffs
+  }
+}
+puts "gpl: $handoffs hand-off registers held beside their sources"
+if {$handoffs > 0} {
+  global_placement -routability_driven -timing_driven -density $density
+}
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Release the pin-side cells to the legalizer.
 foreach inst $pinned {

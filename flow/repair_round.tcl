@@ -146,12 +146,15 @@ proc hold_clock_tree {hold} {
   return [list $insts [llength [lsort -unique $nets]]]
 }
 
-# One round: time the routed wires, repair design rules, setup and hold with the clock tree
-# held, legalize only the new and resized cells, route the changed nets, repair antennas, and
-# time the result. Returns the figures after the round and the cells that it touched.
-# A round must follow a detailed route in the same session. The router misreads the wires of a
-# database that it reads back (DRT-1010 on stored points with their own extension, then
-# DRT-0206 on nets that it leaves open), while in its own session it routes only what changed.
+# One round, in a session of its own: time the routed wires, repair design rules, setup and
+# hold with the clock tree held, legalize only the new and resized cells, then route the whole
+# block again from a fresh global route and repair antennas. Returns the figures after the
+# round and the cells that it touched.
+# The router misreads the wires of a database that it reads back (DRT-1010 on stored points with
+# their own extension, then DRT-0206 on nets that it leaves open), and routing only the changed
+# nets after a first detailed route in the same session crashed in pin access (pass 14, signal
+# 11 in FlexPA). So each round clears every signal wire and is the only detailed route of its
+# session.
 proc repair_round {label base} {
   global signal_layers layer_adjustment routed_setup_margin hold_margin
   set block [ord::get_db_block]
@@ -175,7 +178,6 @@ proc repair_round {label base} {
 
   # Lock every placed cell, so that only new and resized cells move in legalization.
   set before_cells [cell_states]
-  set before_pins [net_pins]
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -184,10 +186,6 @@ proc repair_round {label base} {
   }
 
   # repair on the extracted wires
-  foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -start_incremental
   repair_design -match_cell_footprint
   repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -match_cell_footprint
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
@@ -208,39 +206,23 @@ proc repair_round {label base} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-
-  # Clear the wires of each net whose pins changed or moved.
+  hold_clock_tree 0
   set touched [cell_changes $before_cells [cell_states]]
-  set after_pins [net_pins]
-  set rerouted 0
+  puts "$label: [dict size $touched] cells changed"
+
+  # route the whole block again
   foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $after_pins $name]} continue
-    set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [dict get $after_pins $name]}]
-    if {!$changed} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $touched [[$iterm getInst] getName]]} {
-          set changed 1
-          break
-        }
-      }
-    }
-    if {$changed} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr rerouted
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "$label: [dict size $touched] cells changed, $rerouted nets to route again"
-
-  # route the changed nets
-  global_route -end_incremental -allow_congestion -congestion_report_file $base.congestion.rpt
+  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+  foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_iterations 40 -congestion_report_file $base.congestion.rpt
   route_detail $base.drt_violations.rpt
-
-  # Release the tree before the antenna repair, which may put a diode on a clock net (ODB-0373).
-  hold_clock_tree 0
-  set antenna [repair_antenna_rounds $base.antennas $base.drt_violations.rpt 3]
+  set antenna [repair_antenna_rounds $base.antennas $base.drt_violations.rpt 4]
   set markers [router_markers $base.drt_violations.rpt]
   global_connect
 
@@ -250,4 +232,19 @@ proc repair_round {label base} {
   set touched [cell_changes $before_cells [cell_states]]
   return [dict merge $figures [dict create touched [dict size $touched] antenna $antenna markers $markers \
     changed [dict keys $touched]]]
+}
+
+# Run one round in a session of its own on a routed database and return its figures. The
+# round's database is base.output.odb. A file of cell records, if given, is the reference
+# that the round also counts its changes against (total).
+proc repair_round_outside {label database base {reference ""}} {
+  set ::env(ROUND_LABEL) $label
+  set ::env(ROUND_DB) $database
+  set ::env(ROUND_BASE) $base
+  set ::env(ROUND_REFERENCE) $reference
+  exec openroad -exit -no_init -no_splash -threads [thread_count] $::flow_dir/round.tcl >& $base.log
+  set file [open $base.figures]
+  set figures [read $file]
+  close $file
+  return $figures
 }

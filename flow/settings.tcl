@@ -104,6 +104,7 @@ set sram_strap5_pitch 15.0
 
 # placement
 set place_density_margin 0.08
+set handoff_registers {g_worker*alpha_relative*_reg* g_worker*beta_hold*_reg*}
 set tie_fanout 8
 set tie_reach 40.0
 set max_wire_length 500
