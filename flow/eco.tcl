@@ -24,7 +24,7 @@ proc log_round {name figures touched total} {
   global counted table period
   set percent [expr {100.0 * $total / $counted}]
   set minutes [expr {([clock seconds] - $::stage_start) / 60.0}]
-  set row [format "%-8s %6.2f %9.3f %10.1f %7d %10.3f %10.3f %8d %8d %7.2f %8d %7d %8.1f" $name $period \
+  set row [format "%-8s %6.2f %9.3f %10.1f %7d %10.3f %10.3f %8d %8d %7.2f %8d %7s %8.1f" $name $period \
     [dict get $figures setup_ns] [dict get $figures tns_ns] [dict get $figures failing] \
     [dict get $figures hold_slow] [dict get $figures hold_fast] $touched $total $percent \
     [dict get $figures antenna] [dict get $figures markers] $minutes]
@@ -41,35 +41,21 @@ set file [open $reference w]
 puts $file $start
 close $file
 
-# Route the base again from fresh global routes, with the fill taken out. The router cannot
-# take the stored wires of a database that it reads back (flow/repair_round.tcl), and the
-# rounds below need its own wires in this session. Cells, clock tree and pins stay as they are.
+# Time the base at the ECO period, with the fill taken out so that new cells find room. Each
+# round below routes the whole block again in a session of its own, because the router cannot
+# take the stored wires of a database that it reads back (flow/repair_round.tcl).
 remove_fillers
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion -congestion_iterations 40 -congestion_report_file $out/reroute_congestion.rpt
-route_detail $out/reroute.drt_violations.rpt
-set before [cell_states]
-set antenna [repair_antenna_rounds $out/reroute.antennas $out/reroute.drt_violations.rpt 4]
-set touched [dict size [cell_changes $before [cell_states]]]
 global_connect
-write_db $out/reroute.odb
-set figures [extract_outside $out/reroute.odb $out/reroute]
-dict set figures antenna $antenna
-dict set figures markers [router_markers $out/reroute.drt_violations.rpt]
-log_round reroute $figures $touched [dict size [cell_changes $start [cell_states]]]
+write_db $out/base.odb
+set figures [extract_outside $out/base.odb $out/base]
+dict set figures antenna [antenna_nets $out/base.antennas.rpt]
+dict set figures markers -
+log_round base $figures 0 0
 set previous $figures
 
 # Repair in rounds until timing is met, a round gains nothing, the budget runs short or the
 # limit is reached. A round that gains nothing is kept, and it stays in the table.
-set database $out/reroute.odb
+set database $out/base.odb
 for {set round 1} {$round <= $round_limit} {incr round} {
   set figures [repair_round_outside "eco round $round" $database $out/round_$round $reference]
   if {[dict get $figures touched] == 0} break

@@ -124,29 +124,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "gpl: $port_flops port registers placed beside their pins"
 
-# Keep logic out of the alpha channels during global placement. Cells there reach the rest of
-# their worker only round a window bank, and the placer filled worker 0's channel with
-# forward-recursion logic whose nets the global route took round the bank (pass 15: setup
-# -3.6 ns at global route). The capture flops placed above stay where they are, and the rows go
-# back to the legalizer and the repairs once global placement is done.
-set window_master [lindex $sram_slots [expr {[lsearch -exact $sram_slots window] + 1}]]
-set channel_blockages {}
-foreach lower [$block getInsts] {
-  if {[[$lower getMaster] getName] ne $window_master || [$lower getOrient] ne "MX"} continue
-  set lower_box [$lower getBBox]
-  foreach upper [$block getInsts] {
-    if {[[$upper getMaster] getName] ne $window_master || [$upper getOrient] ne "R0"} continue
-    set upper_box [$upper getBBox]
-    set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
-    if {$gap <= 0 || $gap > 200 * $dbu || [$upper_box xMin] >= [$lower_box xMax] ||
-        [$lower_box xMin] >= [$upper_box xMax]} continue
-    set halo [[$lower getHalo] xMin]
-    lappend channel_blockages [odb::dbBlockage_create $block [expr {[$lower_box xMin] - $halo}] [$lower_box yMax] \
-      [expr {[$lower_box xMax] + $halo}] [$upper_box yMin]]
-  }
-}
-puts "gpl: [llength $channel_blockages] alpha channels kept free of logic"
-
 # place globally
 global_placement -routability_driven -timing_driven -density $density
 
@@ -177,12 +154,12 @@ proc source_registers {flop} {
   return [lsort -unique $sources]
 }
 
-# Pull the registers that hand boundary metrics to the other worker back beside the registers
-# that they are formed from, hold them there and place again. The placer put worker 0's
+# Move the registers that hand boundary metrics to the other worker beside the registers that
+# they are formed from, and hold them there until legalization. The placer put worker 0's
 # alpha_relative registers beside worker 1, across the four window banks from the alpha
 # registers, and the global route took their inputs round the banks (pass 14: setup -4.75 ns
-# at global route on 14 of them). The crossing itself is a register-to-register hop. The
-# placement is run again in full, since the placer's incremental mode skips a placed design.
+# at global route on 14 of them). The crossing itself is a register-to-register hop, which the
+# repair buffers. Placing globally again with the channels blocked did worse (pass 16).
 set handoffs 0
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
@@ -210,12 +187,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "gpl: $handoffs hand-off registers held beside their sources"
-if {$handoffs > 0} {
-  global_placement -routability_driven -timing_driven -density $density
-}
-foreach blockage $channel_blockages {
-  odb::dbBlockage_destroy $blockage
-}
 
 # Release the pin-side cells to the legalizer.
 foreach inst $pinned {
