@@ -112,9 +112,11 @@ set setup_margin 0.0
 set hold_margin 0.03
 
 # Repair on routed wires aims a little past the period, because the changed nets are timed
-# without wires until they are extracted again.
+# without wires until they are extracted again. No round runs by default: a round routes the
+# whole block again, and pass 15's first round went from -2.017 to -7.141 ns as worker 0's
+# alpha_relative inputs took new detours.
 set routed_setup_margin 0.05
-set routed_repair_rounds 2
+set routed_repair_rounds 0
 
 # global route
 set route_fanout_limit 500

@@ -129,3 +129,40 @@ spread along worker 0's symbol channel and across the inner symbol row
 (a loop net with pins 243 um apart and 1,872 um of guides), and the repair
 at global route ended at -2.413 ns. The channel blockage and the second
 placement were therefore dropped, and pass 15 went on to detailed route.
+
+Pass 15 through detailed route, and the repair rounds
+-----------------------------------------------------
+
+Pass 15 went on to detailed route. The router ended with no markers, and four
+rounds of antenna repair left 5 of 205 nets over the ratio::
+
+    antennas: round 0, 205 nets over the ratio
+    antennas: round 4, 5 nets over the ratio
+    drt: 0 markers
+    extract drt_repair_1.before: setup -2.017 ns, TNS -93.6 ns, 184 endpoints, hold 0.039 slow -0.028 fast
+
+The worst routed endpoints are again worker 0's ``alpha_relative``
+registers (-2.017 ns), then the backward recursions of both workers
+(``beta[35]`` -1.671 ns, ``beta_last[6]`` -1.594 ns). The registers now stand
+beside their sources, but the logic of their inputs was left where the
+placer had put it, across window bank 0, and its nets still run round the
+bank.
+
+The repair round of pass 14 had crashed in the router, in the session of the
+first detailed route, after 277 cells were changed::
+
+    drt repair 1: 277 cells changed, 719 nets to route again
+    Signal 11 received
+     3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+     4# drt::FlexGCWorker::Impl::initPA0(drt::frDesign const*)
+
+So the rounds now run in sessions of their own and route the whole block
+again. Pass 15's first round repaired 268 cells (the estimate reached
+-0.225 ns), and the new global and detailed routes then sent the inputs of
+the ``alpha_relative`` registers on new detours::
+
+    drt: repair round 1, setup -7.141 ns, TNS -103.6 ns, hold -0.055 slow -0.182 fast, 632 cells touched, 11 antenna nets, 0 markers
+
+The round made timing worse, so the second round was stopped and
+``routed_repair_rounds`` is now 0. Pass 15's routed database without a round
+is the base of this record, and its sign-off run is in ``runs/signoff.csv``.

@@ -174,13 +174,49 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - 1,818
      - not read
      - 59%
+   * - pass 13
+     - ``8e4bf72``, symbol channels 170 um
+     - global route, stopped
+     - 41,192
+     - -0.105 / -0.11
+     - +0.018
+     - 0 (1 after repair)
+     - -3.97 / -159
+     - 58%
+   * - pass 14
+     - ``9261be7`` (tree buffers at their loads)
+     - detailed route; routed repair crashed (signal 11)
+     - 41,192
+     - -0.105 / -0.11
+     - +0.018
+     - 0
+     - -5.29 / -160; routed -6.949 / -209.5 (extracted)
+     - 58%
+   * - pass 15
+     - ``8881433`` (hand-off registers at their sources)
+     - GDS and sign-off (SIGNOFF OPEN); routed repair round tried and dropped
+     - 41,192
+     - -0.089 / -0.09
+     - +0.018
+     - 0
+     - -4.28 / -114; -0.82 / -6.8 after repair; routed -2.017 / -93.6 (sign-off), 0 router markers
+     - 58%
+   * - pass 16
+     - as pass 15, alpha channels blocked, placed again
+     - global route, stopped
+     - 41,192
+     - +0.005 / 0
+     - +0.019
+     - 0
+     - -2.26 / -79; -2.41 / -50 after repair
+     - 59%
 
 Records: the first placement (run 1) in ``first-placement.rst``, the global
 routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
 the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
 in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, passes 7 to
-11 in ``south-channel.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the
+11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the
 register names that the ``rtl`` comparison paired wrongly in
 ``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in
 ``clock-tree-sinks.rst``, the cells by unit in ``unit-map.rst``, the SRAM read
