@@ -206,9 +206,8 @@ own trees against the block's insertion at each corner, or the ``sym_`` and
 ``out_`` budgets will not hold. Take the figures from the table below. They
 come from ``checks/clock_tree.tcl`` on the final database of each revision
 (``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
-``MODE=func``, one run for each ``CORNER``). Neither revision has a final
-database yet, so the table holds the figures of routed pass 3, the latest
-pass that the script has measured. They will change with the final tree.
+``MODE=func``, one run for each ``CORNER``). The base figures are those of
+routed pass 15, which is not signed off, and there is no ECO database yet.
 
 .. list-table:: dec_clk insertion delay, functional mode
    :header-rows: 1
@@ -220,18 +219,18 @@ pass that the script has measured. They will change with the final tree.
      - ECO, shortest (ns)
      - ECO, longest (ns)
    * - slow
-     - 2.206 (pass 3)
-     - 2.856 (pass 3)
+     - 2.129
+     - 2.773
      - no database
      - no database
    * - typical
-     - not read
-     - not read
+     - 1.402
+     - 1.927
      - no database
      - no database
    * - fast
-     - not read
-     - not read
+     - 0.999
+     - 1.442
      - no database
      - no database
 
@@ -250,7 +249,7 @@ Power
 
 The supply pins are VDD and VSS, as vertical TopMetal1 straps 4.0 um wide at
 a pitch of 75.6 um for each net over the full height of the block, 29 for
-VDD and 28 for VSS in the LEF of routed pass 3. Each SRAM's VDDARRAY is
+VDD and 28 for VSS in routed pass 15. Each SRAM's VDDARRAY is
 joined to VDD inside the block.
 
 You must feed the straps from horizontal TopMetal2 straps of both nets at a
@@ -277,22 +276,23 @@ must keep the sum within the chip's own rail budget.
      - ECO revision
    * - Static drop, VDD
      - 3%
-     - not measured on a final database
+     - 0.31% (3.8 mV), pass 15
      - no database
    * - Static drop, VSS
      - 3%
-     - not measured on a final database
+     - 1.94% (23.3 mV), pass 15
      - no database
-   * - Power on the workload, slow corner
+   * - Power on the workload, typical corner
      - none
-     - not measured on a final database
+     - 114.4 mW, pass 15 (28.1 mW of it in the clock tree)
      - no database
 
-These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
-``signoff/sctcm_dec_eco.toml`` on the final databases, with the activity of
-the testbench's sustained workload run. For reference, routed pass 2 gave
-0.44% on VDD, 0.24% on VSS and 116 mW (``runs/signoff.csv``). Those figures
-do not describe either delivered revision.
+These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` on
+the final database of pass 15, with the activity of the testbench's sustained
+workload run. The largest VSS drop lies at the clock driver of worker 0
+(``clock_worker_0_drive``), near the middle of the block. The base is not
+signed off, so take these as the figures of the current layout, not of a
+released one.
 
 Resets
 ======
@@ -357,33 +357,36 @@ for tape-out while any of its lines is open.
      - Base, 8.8 ns
      - ECO, 8.5 ns
    * - ``signoff run`` result
-     - not signed off (last full run: pass 2, SIGNOFF OPEN)
+     - not signed off: pass 15, SIGNOFF OPEN
      - not run, no ECO database of the committed flow
    * - Setup and hold, every mode and corner
-     - open: routed pass 4 setup -1.458 ns, hold -0.033 ns
+     - open: pass 15 setup -2.017 ns (184 endpoints), hold -0.028 ns at
+       fast; at 8.5 ns the same database has -2.317 ns (313 endpoints)
      - open: trial on pass 4, setup -0.318 ns, hold clean (extracted, not
        sign-off)
    * - Slew, capacitance and fanout
-     - open (pass 3 sign-off)
-     - open
+     - open: pass 15, 90 slew and 35 capacitance pins at slow, 96 ports
+       without a buffer
+     - not run
    * - Antennas
-     - open: 3 nets on pass 4
-     - open
+     - open: 5 nets on pass 15
+     - not run
    * - DRC and LVS
-     - clean on pass 2
+     - clean on pass 15
      - not run
    * - Static drop
-     - 0.44% VDD, 0.24% VSS on pass 2
+     - 0.31% VDD, 1.94% VSS on pass 15
      - not run
    * - Equivalence with the frozen RTL
-     - equiv passes on pass 2; rtl passes on the new synthesis only
+     - ``equiv`` and ``rtl`` pass on pass 15
      - not run
    * - Clock insertion and skew (``checks/clock_tree.tcl``)
-     - open: skew 0.650 ns on pass 3
+     - open: skew 0.644 ns at slow on pass 15 (insertion 2.129 to 2.773 ns)
      - not run
    * - ECO budget of 3% of instances
      - not applicable
      - trial on pass 4: 1.06%, ``checks/eco_budget.tcl`` passes
    * - View read-back (``checks/views_readback.tcl``)
-     - not run on a final set
+     - passes on pass 15 (201 pins on their edges, three Liberty corners each
+       written in a session of its own)
      - not run

@@ -55,3 +55,18 @@ Lines from the bad copy::
 
 Not checked: a PASS on a complete set, which needs a rerun of ``make views``,
 and the ECO set, which does not exist yet.
+
+Pass 15
+-------
+
+``make views`` on pass 15 wrote every view, each Liberty corner in a session
+of its own, and the read-back passed::
+
+  views_readback: pins on their planned edges: 51 west, 35 east, 95 north, 18 south, 2 corner, of 201
+  views_readback: slow sctcm_dec_slow_1p08V_125C: clock pin dec_clk, tree path rise min 1.94600, max 2.62203 ns
+  views_readback: fast sctcm_dec_fast_1p32V_m40C: clock pin dec_clk, tree path rise min 0.89835, max 1.27611 ns
+  views_readback: 201 of 201 LEF signal pins have a GDS label on their layer within their shape
+  views_readback: PASS
+
+The fast view's clock-tree arcs are shorter than the slow view's, as they
+must be when each corner is written alone. The ECO set still does not exist.

@@ -8,60 +8,60 @@ edge, a 32-bit decoded output on the east edge and an AHB-Lite register slave
 on the north edge. The base revision is timed at 8.8 ns, and a timing ECO on
 its routed database is to reach 8.5 ns.
 
-![Routed layout of pass 2](runs/img/final_pass2.png)
+![Routed layout of pass 15](runs/img/final_pass15.png)
 
-The block is **not signed off**, and neither revision has passed. The first
-full pass (pass 2) went from the committed RTL to GDS and through the whole
-sign-off command, and `make signoff` on a clean checkout repeated it: 25
-checks pass, including DRC and LVS, and the rest stand in `signoff/pending`.
-Since then the flow places the SRAM capture flops and port registers at their
-pins and repairs timing on global-route parasitics, and pass 4 routed with
-setup at -1.458 ns against -4.70 ns (`runs/routed-repair.rst`). The router
-misreads a routed database that it reads back (DRT-1010), so the repair on
-routed wires now runs in the detailed-route session, and the 8.5 ns ECO routes
-the base again before its repair rounds. A trial of the ECO on pass 4's
-routed database is in `runs/eco-trial.rst`. The committed flow, with the
-synthesis that keeps register names and 140 um symbol channels, does not yet
-route: the symbol channel of worker 1 congests, and the detailed route of
-pass 10 stopped at 266 markers (`runs/south-channel.rst`). So there is no
-routed database of the committed flow, no ECO database and no new sign-off
-run. The RTL is frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`).
+The block is **not signed off**, and neither revision has passed. Pass 15 is
+the latest full pass of the committed flow (commit `f63458c`): synthesis to
+GDS, with 170 um symbol channels, clock-tree buffers placed at their loads and
+the registers that hand boundary metrics between the workers held beside
+their sources (`runs/channel-and-tree.rst`). It routes with no global-route
+overflow and no router markers, and its sign-off run gives SIGNOFF OPEN.
+DRC, LVS, static drop, equivalence with the frozen RTL (`equiv` and `rtl`),
+gate-level simulation, bench, coverage and mutants pass. Setup misses by
+2.017 ns at the slow corner, mostly into worker 0's `alpha_relative`
+registers and the two backward recursions, and slew, antenna, clock-pin slew,
+one partly extracted tie net and the clock skew (0.644 ns against 0.6) stay
+open in `signoff/pending`. A repair round on the routed wires made setup
+worse, because it has to route the whole block again (the router crashes or
+misreads wires when it routes only the changed nets), so the flow runs none.
+There is no ECO database of the committed flow yet. A trial of the ECO rounds
+on the older pass 4 is in `runs/eco-trial.rst`. The RTL is frozen at commit
+`8e4bf72` (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
-Figures from pass 2 come from `signoff run signoff/sctcm_dec.toml --record`
-(`runs/signoff.csv`) and `checks/run_all.sh`, on the RTL of `8e4bf72` and the
-flow of `a12bb1c`. Pass 3 and pass 4 figures are in `runs/routed-repair.rst`.
-Pass 4 was timed from extracted parasitics by `flow/repair_routed.tcl`, not by
-the sign-off command.
+Pass 15 figures come from `signoff run signoff/sctcm_dec.toml` on its final
+database (recorded in `runs/signoff.csv`), from `checks/run_all.sh` and from
+the flow's logs, on the RTL of `8e4bf72` and the flow of `f63458c`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame period, two workers | at most 9,600 cycles | 8,913 cycles | bench `workload` |
+| Frame period, two workers | at most 9,600 cycles | 8,913 cycles | bench `workload`, pass 15 sign-off |
 | Frame period, one worker | at most 19,200 cycles | 17,105 cycles | `tb/run_workers1.sh` |
 | Bit-exact with the model | every decoded bit | 9 frames x 4 variants exact | bench and `tb/run_workers1.sh` |
-| Line and branch coverage | 90% | 99.38% and 98.60% | sign-off, `8e4bf72` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off, `8e4bf72` (`runs/verification.rst`) |
-| Cells after synthesis | about 31,000 planned | 41,192 | synthesis of `a583e15` |
-| SRAM macros | 14 | 14 | pass 2 |
-| Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,406 um2) | floorplan of pass 10 |
-| Starting utilization | 52% | 51.96% | floorplan of pass 10 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | pass 2 |
-| Setup at 8.8 ns, slow corner | no negative slack | -1.458 ns (39 endpoints) | pass 4, extracted |
-| Hold, every corner | no negative slack | -0.033 ns slow, -0.019 ns fast | pass 4, extracted |
-| Clock insertion, slow corner | at most 3.0 ns | 2.21 to 2.86 ns (pass 10 tree at the estimate: 2.19 to 2.63 ns) | pass 3, `checks/clock_tree.tcl` |
-| Clock skew, slow corner | at most 0.6 ns | 0.650 ns (flip-flop and SRAM pins) | pass 3, `checks/clock_tree.tcl` |
-| Static IR drop | at most 3% per rail | 0.44% VDD, 0.24% VSS | pass 2 sign-off |
-| Power (workload) | none | 116 mW | pass 2 sign-off |
-| DRC and LVS | clean | clean | pass 2 sign-off |
-| Antenna | clean | 3 nets over | pass 4, `check_antennas` |
-| `rtl` comparison | pass | passes on the synthesis of `a583e15` | `runs/rtl-comparison.rst` |
-| ECO at 8.5 ns | signs off within 3% of instances | trial on pass 4: -0.318 ns (11 endpoints), hold clean, 1.06% of cells | `runs/eco-trial.rst`, `build/eco_test4` |
+| Line and branch coverage | 90% | 99.38% and 98.60% | pass 15 sign-off |
+| Mutants caught | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85%) | pass 15 sign-off (`runs/verification.rst`) |
+| Cells after synthesis | about 31,000 planned | 41,178 | pass 15 sign-off |
+| SRAM macros | 14 | 14 | pass 15 |
+| Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | pass 15 sign-off |
+| Starting utilization | 52% | 51.96% (60.4% after routing) | pass 15 floorplan and sign-off |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | pass 15 sign-off |
+| Setup at 8.8 ns, slow corner | no negative slack | -2.017 ns (184 endpoints, TNS -93.6 ns) | pass 15 sign-off |
+| Hold, every corner | no negative slack | +0.039 ns slow, -0.028 ns fast | pass 15 sign-off |
+| Setup at 8.5 ns on the base | for the ECO | -2.317 ns (313 endpoints, TNS -168.6 ns), extracted | pass 15, `flow/extract.tcl` at 8.5 ns |
+| Clock insertion, slow corner | at most 3.0 ns | 2.129 to 2.773 ns | pass 15, `checks/clock_tree.tcl` |
+| Clock skew, slow corner | at most 0.6 ns | 0.644 ns (flip-flop and SRAM pins) | pass 15, `checks/clock_tree.tcl` |
+| Clock-pin slew, typical | at most 150 ps | 248 ps on 11 of 7,295 pins | pass 15 sign-off |
+| Static IR drop | at most 3% per rail | 0.31% VDD, 1.94% VSS | pass 15 sign-off |
+| Power (workload, typical) | none | 114.4 mW | pass 15 sign-off |
+| DRC and LVS | clean | clean | pass 15 sign-off |
+| Antenna | clean | 5 nets over | pass 15 sign-off |
+| `rtl` and `equiv` comparison | pass | pass | pass 15 sign-off |
+| ECO at 8.5 ns | signs off within 3% of instances | not run on pass 15; trial on pass 4: -0.318 ns (11 endpoints), hold clean, 1.06% of cells | `runs/eco-trial.rst` |
 
-The `sctcm_dec:rtl` row stays open until a routed pass from the new
-synthesis is signed. The five mutants that survive at `8e4bf72` besides the
-one proved equivalent are listed as bench weaknesses in
-`runs/verification.rst`, with their proof harness in `tb/mutant_proof/`.
+The five mutants that survive at `8e4bf72` besides the one proved equivalent
+are listed as bench weaknesses in `runs/verification.rst`, with their proof
+harness in `tb/mutant_proof/`.
 
 ## Using the repository
 
@@ -85,10 +85,11 @@ steps and takes about 8 minutes on 8 cores.
 
 Flow stages are make targets, each writing a database under `build/flow/`:
 `synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `grt`, then `cts`,
-`route`, `drt` (detailed route, antenna repair and up to two timing repair
-rounds on the extracted wires), `finish`, `gds` and `views`. `make eco`
-routes a copy of the routed base again and repairs it in rounds at 8.5 ns
-(`build/eco/`, round table `rounds.txt`), with the budget check
+`route`, `drt` (detailed route and antenna repair, then as many timing
+repair rounds on the extracted wires as `routed_repair_rounds` sets, none by
+default), `finish`, `gds` and `views`. `make eco` times a copy of the routed
+base at 8.5 ns and repairs it in rounds, each in a session of its own that
+routes the block again (`build/eco/`, round table `rounds.txt`), with the budget check
 `checks/eco_budget.tcl`, and `make eco-views` writes the ECO's views. A stage
 reruns only when the content of its inputs changes. `make signoff` builds both
 revisions to GDS and views, runs the sign-off command on
