@@ -128,7 +128,9 @@ changes the architecture is reviewed in the same way and added here.
        skew. Routed pass 3 left 0.32 ns on the two-port read at 8.5 ns
        (0.62 ns at 8.8 ns), 1.29 ns on the 256x48 and 0.99 ns on the 64x64
        read, all met. The capture flops there stood far from the macros
-       behind three repair buffers. They are placed at the pins from pass 4 on.
+       behind three repair buffers. They are placed at the pins from pass 4 on,
+       and routed pass 15 leaves 1.29 ns on the two-port read at 8.5 ns
+       (1.59 ns at 8.8 ns), 2.00 ns on the 256x48 and 2.38 ns on the 64x64.
      - routed timing of the read paths at the slow corner, in
        ``runs/sram-read-margin.rst``
    * - R11

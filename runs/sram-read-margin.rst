@@ -75,3 +75,32 @@ In pass 3 the capture flip-flops stood hundreds of microns from their macros.
 From pass 4 on, the placement puts every capture flip-flop beside its data
 output before global placement, which removes the repair buffers on these
 paths. The read margins of pass 4 have not been measured yet.
+
+Pass 15
+-------
+
+With the capture flops placed at the macro pins, routed pass 15 has far more
+margin on every read. The session reads the final database with the sign-off
+run's parasitics (``build/so_15r/parasitics``) and reports the worst path
+through each kind's data outputs at the slow corner. On the two-port macros
+port A reads and port B writes, so only port A's data outputs carry paths.
+
+.. list-table:: Worst read path of each SRAM kind, pass 15
+   :header-rows: 1
+
+   * - Figure (ns)
+     - 512x16 two-port (extrinsic)
+     - 256x48 (symbol)
+     - 64x64 (window)
+   * - Worst capture register
+     - ``u_ilv.bank_rdata[1]_reg``
+     - ``u_sym.bank_rdata[332]_reg``
+     - worker 0 ``g_win_bank[1]`` ``rdata[16]_reg``
+   * - Slack at 8.8 ns
+     - 1.593
+     - 2.299
+     - 2.681
+   * - Slack at 8.5 ns (same database, period 0.3 ns shorter)
+     - 1.293
+     - 1.999
+     - 2.381
