@@ -207,7 +207,7 @@ own trees against the block's insertion at each corner, or the ``sym_`` and
 come from ``checks/clock_tree.tcl`` on the final database of each revision
 (``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
 ``MODE=func``, one run for each ``CORNER``). The base figures are those of
-routed pass 15, which is not signed off, and there is no ECO database yet.
+routed pass 15 and of its one-round ECO, neither of which is signed off.
 
 .. list-table:: dec_clk insertion delay, functional mode
    :header-rows: 1
@@ -221,18 +221,18 @@ routed pass 15, which is not signed off, and there is no ECO database yet.
    * - slow
      - 2.129
      - 2.773
-     - no database
-     - no database
+     - 2.127
+     - 2.819
    * - typical
      - 1.402
      - 1.927
-     - no database
-     - no database
+     - 1.400
+     - 1.996
    * - fast
      - 0.999
      - 1.442
-     - no database
-     - no database
+     - 0.998
+     - 1.508
 
 Each Liberty view also carries the insertion to the port registers as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``dec_clk`` and
@@ -277,18 +277,19 @@ must keep the sum within the chip's own rail budget.
    * - Static drop, VDD
      - 3%
      - 0.31% (3.8 mV), pass 15
-     - no database
+     - 0.35% (4.2 mV), ECO on pass 15
    * - Static drop, VSS
      - 3%
      - 1.94% (23.3 mV), pass 15
-     - no database
+     - 2.05% (24.5 mV), ECO on pass 15
    * - Power on the workload, typical corner
      - none
-     - 114.4 mW, pass 15 (28.1 mW of it in the clock tree)
-     - no database
+     - 114.4 mW at 8.8 ns, pass 15 (28.1 mW of it in the clock tree)
+     - 119.0 mW at 8.5 ns, ECO on pass 15
 
-These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` on
-the final database of pass 15, with the activity of the testbench's sustained
+These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
+``signoff/sctcm_dec_eco.toml`` on the final databases of pass 15 and of its
+ECO, with the activity of the testbench's sustained
 workload run. The largest VSS drop lies at the clock driver of worker 0
 (``clock_worker_0_drive``), near the middle of the block. The base is not
 signed off, so take these as the figures of the current layout, not of a
@@ -358,35 +359,36 @@ for tape-out while any of its lines is open.
      - ECO, 8.5 ns
    * - ``signoff run`` result
      - not signed off: pass 15, SIGNOFF OPEN
-     - not run, no ECO database of the committed flow
+     - not signed off: one ECO round on pass 15, SIGNOFF OPEN
+       (``runs/eco-pass15.rst``)
    * - Setup and hold, every mode and corner
      - open: pass 15 setup -2.017 ns (184 endpoints), hold -0.028 ns at
        fast; at 8.5 ns the same database has -2.317 ns (313 endpoints)
-     - open: trial on pass 4, setup -0.318 ns, hold clean (extracted, not
-       sign-off)
+     - open: setup -6.499 ns, hold -0.199 ns after one round on pass 15;
+       the trial on pass 4 reached -0.318 ns (extracted, not sign-off)
    * - Slew, capacitance and fanout
      - open: pass 15, 90 slew and 35 capacitance pins at slow, 96 ports
        without a buffer
-     - not run
+     - open: 91 slew and 41 capacitance pins at slow
    * - Antennas
      - open: 5 nets on pass 15
-     - not run
+     - open: 7 nets
    * - DRC and LVS
      - clean on pass 15
-     - not run
+     - clean
    * - Static drop
      - 0.31% VDD, 1.94% VSS on pass 15
-     - not run
+     - 0.35% VDD, 2.05% VSS at 8.5 ns (119.0 mW)
    * - Equivalence with the frozen RTL
      - ``equiv`` and ``rtl`` pass on pass 15
-     - not run
+     - ``equiv`` against the base netlist and ``rtl`` pass
    * - Clock insertion and skew (``checks/clock_tree.tcl``)
      - open: skew 0.644 ns at slow on pass 15 (insertion 2.129 to 2.773 ns)
-     - not run
+     - open: skew 0.693 ns at slow
    * - ECO budget of 3% of instances
      - not applicable
-     - trial on pass 4: 1.06%, ``checks/eco_budget.tcl`` passes
+     - 1.32%, ``checks/eco_budget.tcl`` passes
    * - View read-back (``checks/views_readback.tcl``)
      - passes on pass 15 (201 pins on their edges, three Liberty corners each
        written in a session of its own)
-     - not run
+     - not run (``make eco-views`` not built for this database)

@@ -124,3 +124,7 @@ reason = "The 8.5 ns revision is a timing ECO on the routed 8.8 ns base. Ports, 
 [[goal]]
 figure = "period_dec_clk_ns"
 max = 8.5
+
+# Power on the workload at the ECO period
+[power]
+workload = "test=workload +period_ns=8.5"

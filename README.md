@@ -24,8 +24,10 @@ one partly extracted tie net and the clock skew (0.644 ns against 0.6) stay
 open in `signoff/pending`. A repair round on the routed wires made setup
 worse, because it has to route the whole block again (the router crashes or
 misreads wires when it routes only the changed nets), so the flow runs none.
-There is no ECO database of the committed flow yet. A trial of the ECO rounds
-on the older pass 4 is in `runs/eco-trial.rst`. The RTL is frozen at commit
+The ECO stage ran one round on pass 15 at 8.5 ns and made the worst slack
+worse for the same reason (`runs/eco-pass15.rst`), so there is no ECO
+database fit for hand-off. A trial of the earlier in-session ECO rounds on
+pass 4 is in `runs/eco-trial.rst`. The RTL is frozen at commit
 `8e4bf72` (`runs/rtl-freeze.rst`).
 
 ## Targets and results
@@ -57,7 +59,7 @@ the flow's logs, on the RTL of `8e4bf72` and the flow of `f63458c`.
 | DRC and LVS | clean | clean | pass 15 sign-off |
 | Antenna | clean | 5 nets over | pass 15 sign-off |
 | `rtl` and `equiv` comparison | pass | pass | pass 15 sign-off |
-| ECO at 8.5 ns | signs off within 3% of instances | not run on pass 15; trial on pass 4: -0.318 ns (11 endpoints), hold clean, 1.06% of cells | `runs/eco-trial.rst` |
+| ECO at 8.5 ns | signs off within 3% of instances | one round on pass 15: setup -6.499 ns (base -2.317 ns), hold -0.199 ns, 1.32% of cells (budget check passes); trial on pass 4: -0.318 ns | `runs/eco-pass15.rst`, `runs/eco-trial.rst` |
 
 The five mutants that survive at `8e4bf72` besides the one proved equivalent
 are listed as bench weaknesses in `runs/verification.rst`, with their proof
