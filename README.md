@@ -34,7 +34,9 @@ pass 4 is in `runs/eco-trial.rst`. The RTL is frozen at commit
 
 Pass 15 figures come from `signoff run signoff/sctcm_dec.toml` on its final
 database (recorded in `runs/signoff.csv`), from `checks/run_all.sh` and from
-the flow's logs, on the RTL of `8e4bf72` and the flow of `f63458c`.
+the flow's logs, on the RTL of `8e4bf72` and the flow of `f63458c`. Pass 15
+was built by make in a separate checkout of these flow files, and `make
+signoff` has not yet been run from a clean checkout of this flow.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
