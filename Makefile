@@ -20,7 +20,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads 8
 OPENROAD_DISPLAY := xvfb-run -a $(OPENROAD)
 YOSYS := yosys -q
 
-COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILE)
+COMMON := flow/settings.tcl flow/load.tcl flow/wire_rc.tcl $(SDC_FILE)
 
 .PHONY: all synth floorplan scan pdn gpl place grt ci check clean FORCE
 

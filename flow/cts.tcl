@@ -458,19 +458,23 @@ while {[llength $pending] > 0} {
 }
 puts "cts: moved [dict size $placed_buffers] tree buffers to their loads"
 
-# Follow a tap's tree to its leaf buffers, those that drive register clock pins.
-proc leaf_buffers {net} {
+# Follow a tap's tree and sort its nets: leaves drive only register and SRAM clock pins, mixed
+# nets drive tree buffers and clock pins both.
+proc tree_nets {net} {
   set leaves {}
+  set mixed {}
   set queue [list $net]
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set leaf 0
+    set sinks 0
+    set buffers 0
     foreach iterm [loads $net] {
       set master [[$iterm getInst] getMaster]
       if {[$master isSequential] || [$master isBlock]} {
-        set leaf 1
+        incr sinks
       } else {
+        incr buffers
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
@@ -478,44 +482,90 @@ proc leaf_buffers {net} {
         }
       }
     }
-    if {$leaf} {
+    if {$sinks > 0 && $buffers == 0} {
       lappend leaves $net
+    } elseif {$sinks > 0} {
+      lappend mixed $net
     }
   }
-  return $leaves
+  return [list $leaves $mixed]
 }
 
-# Hang each SRAM clock pin on the nearest leaf net of its own domain that has room under the
-# fanout limit of 8.
+proc net_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_xy $iterm]
+    }
+  }
+  error "cts: no driver on [$net getName]"
+}
+
+# Connect a clock pin to the nearest leaf net that has room under the fanout limit of 8, and
+# return the distance to that net's driver.
+proc hang_on_leaf {iterm leaves} {
+  lassign [pin_xy $iterm] x y
+  set best ""
+  foreach net $leaves {
+    if {[llength [$net getITerms]] > 8} continue
+    lassign [net_driver_xy $net] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf with room for [[$iterm getInst] getName]"
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best 1]
+  return [lindex $best 0]
+}
+
+# Put a clock buffer of its own in front of some loads of a net, at their centroid.
+proc buffer_loads {members name master room} {
+  lassign [centroid [lmap iterm $members {pin_xy $iterm}]] x y
+  insert_buffer -load_pins [lmap iterm $members {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+    -buffer_cell $master -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  foreach driver [[[lindex $members 0] getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      put_clock_cell [$driver getInst] $x $y $room
+    }
+  }
+}
+
+# Give the registers that the tool left on a mixed net a leaf buffer of their own, at their
+# centroid. On the mixed net they miss the leaf stage that their peers have and see the slew of
+# a branch wire (pass 15: 11 clock pins over 150 ps at typical, the worst 248 ps on a register
+# 190 um from a third-level buffer whose branch spans 420 um).
+set new_leaves 0
+dict for {tap entry} $taps {
+  lassign [tree_nets [lindex $entry 1]] leaves mixed
+  foreach net $mixed {
+    set members {}
+    foreach iterm [loads $net] {
+      if {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend members $iterm
+      }
+    }
+    buffer_loads $members clock_leaf_[incr new_leaves] sg13g2_buf_8 0.9
+    puts [format "cts: %d registers on %s behind a leaf buffer" [llength $members] [$net getName]]
+  }
+}
+puts "cts: $new_leaves leaf buffers added on mixed nets"
+
+# Hang each SRAM clock pin on the nearest leaf net of its own domain that has room.
 dict for {domain pins} $sram_pins {
   set leaves {}
   dict for {tap entry} $taps {
     lassign $entry tap_domain tap_net
     if {$tap_domain eq $domain} {
-      set leaves [concat $leaves [leaf_buffers $tap_net]]
+      set leaves [concat $leaves [lindex [tree_nets $tap_net] 0]]
     }
   }
   foreach iterm $pins {
-    lassign [pin_xy $iterm] x y
-    set best ""
-    foreach net $leaves {
-      if {[llength [$net getITerms]] > 8} continue
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          lassign [pin_xy $driver] driver_x driver_y
-        }
-      }
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
-      }
-    }
-    if {$best eq ""} {
-      error "cts: no leaf with room for [[$iterm getInst] getName]"
-    }
-    $iterm connect [lindex $best 1]
+    set distance [hang_on_leaf $iterm $leaves]
     puts [format "cts: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-      [[lindex $best 1] getName] [lindex $best 0]]
+      [[$iterm getNet] getName] $distance]
   }
 }
 
@@ -537,15 +587,7 @@ foreach net [$block getNets] {
   set size [expr {int(ceil(double([llength $net_loads]) / $groups))}]
   for {set first 0} {$first < [llength $order]} {incr first $size} {
     set members [lmap index [lrange $order $first [expr {$first + $size - 1}]] {lindex $net_loads $index}]
-    lassign [centroid [lmap iterm $members {pin_xy $iterm}]] x y
-    set name clock_split_[incr split]
-    insert_buffer -load_pins [lmap iterm $members {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
-      -buffer_cell sg13g2_buf_16 -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    foreach driver [[[lindex $members 0] getNet] getITerms] {
-      if {[$driver isOutputSignal]} {
-        put_clock_cell [$driver getInst] $x $y 0.95
-      }
-    }
+    buffer_loads $members clock_split_[incr split] sg13g2_buf_16 0.95
   }
   puts "cts: split the [llength $net_loads] loads of [$net getName] into $groups groups"
 }

@@ -18,14 +18,24 @@ puts "drt: $markers markers"
 write_db $out/8_2_routed.odb
 
 # Repair timing on the extracted wires, in rounds while it gains, each round in a session of its
-# own that routes the block again.
+# own that routes the block again. A round that leaves the worst setup slack no better is dropped.
 set database $out/8_2_routed.odb
+set best_setup ""
 for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
   set result [repair_round_outside "drt repair $round" $database $out/drt_repair_$round]
+  set before [dict get [read_figures $out/drt_repair_$round.before.figures] setup_ns]
+  if {$best_setup eq ""} {
+    set best_setup $before
+  }
   puts [format "drt: repair round %d, setup %.3f ns, TNS %.1f ns, hold %.3f slow %.3f fast, %d cells touched, %d antenna nets, %d markers" \
     $round [dict get $result setup_ns] [dict get $result tns_ns] [dict get $result hold_slow] \
     [dict get $result hold_fast] [dict get $result touched] [dict get $result antenna] [dict get $result markers]]
   if {[dict get $result touched] == 0} break
+  if {[dict get $result setup_ns] <= $best_setup} {
+    puts [format "drt: round %d dropped, setup %.3f ns is no better than %.3f ns" $round [dict get $result setup_ns] $best_setup]
+    break
+  }
+  set best_setup [dict get $result setup_ns]
   set database $out/drt_repair_$round.output.odb
   set antenna_nets [dict get $result antenna]
   set markers [dict get $result markers]

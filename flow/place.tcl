@@ -3,6 +3,10 @@ source [file dirname [info script]]/load.tcl
 load_stage $::env(FLOW_OUT)/5_1_gpl.odb
 set out $::env(FLOW_OUT)
 
+# Buffer every data port, so that no port meets logic directly. The buffers start at their
+# pins and are legalized below.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -match_cell_footprint

@@ -57,15 +57,20 @@ proc net_pins {} {
   return $pins
 }
 
+proc read_figures {file} {
+  set channel [open $file]
+  set figures [read $channel]
+  close $channel
+  return $figures
+}
+
 # Extract a routed database in a session of its own and return its figures. Extraction stays
 # out of the routing session, because it changes the stored wires under the router.
 proc extract_outside {database base} {
   set ::env(EXTRACT_DB) $database
   set ::env(EXTRACT_BASE) $base
   exec openroad -exit -no_init -no_splash -threads [thread_count] $::flow_dir/extract.tcl >& $base.log
-  set file [open $base.figures]
-  set figures [read $file]
-  close $file
+  set figures [read_figures $base.figures]
   puts [format "extract %s: setup %.3f ns, TNS %.1f ns, %d endpoints, hold %.3f slow %.3f fast" \
     [file tail $base] {*}[dict values $figures]]
   return $figures
@@ -146,31 +151,56 @@ proc hold_clock_tree {hold} {
   return [list $insts [llength [lsort -unique $nets]]]
 }
 
+# Legalize with a small vertical reach first, so that no cell jumps a macro row. Left free, the
+# legalizer moved cells that the repair had sized up from the full alpha channel to the rows
+# north of window bank 0, 170 um away but more than 1 mm by wire (pass 19, round 1 without new
+# buffers: -2.017 to -5.798 ns). A wider reach serves only if the first finds no room.
+proc legalize_near {} {
+  foreach reach {{200 20} {400 40}} {
+    if {![catch {detailed_placement -max_displacement $reach} message]} {
+      puts "legalize: within $reach um"
+      return
+    }
+    puts "legalize: no room within $reach um ($message)"
+  }
+  detailed_placement
+}
+
 # One round, in a session of its own: time the routed wires, repair design rules, setup and
-# hold with the clock tree held, legalize only the new and resized cells, then route the whole
-# block again from a fresh global route and repair antennas. Returns the figures after the
-# round and the cells that it touched.
+# hold with the clock tree held, legalize only the new and resized cells, route the changed nets
+# globally on top of the stored guides, then route every signal in detail again and repair
+# antennas. Returns the figures after the round and the cells that it touched.
 # The router misreads the wires of a database that it reads back (DRT-1010 on stored points with
 # their own extension, then DRT-0206 on nets that it leaves open), and routing only the changed
 # nets after a first detailed route in the same session crashed in pin access (pass 14, signal
 # 11 in FlexPA). So each round clears every signal wire and is the only detailed route of its
-# session.
+# session. The guides stay, because a fresh global route of the whole block moved worker 0's
+# alpha_relative inputs onto new detours (pass 15, round 1: -2.017 to -7.141 ns).
 proc repair_round {label base} {
   global signal_layers layer_adjustment routed_setup_margin hold_margin
   set block [ord::get_db_block]
 
-  # Time the input. The placement estimate is set first, so that the nets that the repair
-  # changes are timed with their Steiner wires and not with the wire-load model (EST-0027).
+  # Time the input.
   write_db $base.input.odb
   set figures [extract_outside $base.input.odb $base.before]
-  estimate_parasitics -placement
-  foreach corner $::corners {
-    read_spef -corner $corner $base.before.$corner.spef
-  }
   if {[dict get $figures setup_ns] >= $routed_setup_margin && [dict get $figures hold_slow] >= 0 &&
       [dict get $figures hold_fast] >= 0} {
     puts "$label: timing met on the input, nothing to repair"
     return [dict merge $figures [dict create touched 0 antenna 0 markers 0 changed {}]]
+  }
+
+  # Start the global router from the stored guides, so that it reroutes only the nets that
+  # the repair changes. The nets that the repair changes are timed on their new global routes,
+  # which go round the macros as the detailed route will. On Steiner wires (pass 18) the repair
+  # put buffers on both sides of window bank 0 and the round went from -2.017 to -6.125 ns.
+  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+  foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  foreach corner $::corners {
+    read_spef -corner $corner $base.before.$corner.spef
   }
 
   lassign [hold_clock_tree 1] clock_insts clock_nets
@@ -185,9 +215,12 @@ proc repair_round {label base} {
     }
   }
 
-  # repair on the extracted wires
+  # Repair on the extracted wires. Setup is repaired by sizing, pin swaps and clones only: a
+  # new buffer is placed by its Steiner tree, which crosses the macro rows that the route has
+  # to go round (pass 19, round 1: a buffer north of window bank 0 driving a load 170 um south
+  # of it got 1,282 um of guides, and setup went from -2.017 to -6.242 ns).
   repair_design -match_cell_footprint
-  repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -match_cell_footprint
+  repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering -match_cell_footprint
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
 
   # Legalize the new and resized cells around the locked ones. Buffers that the repair
@@ -201,7 +234,7 @@ proc repair_round {label base} {
       lappend held $inst
     }
   }
-  detailed_placement
+  legalize_near
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -210,17 +243,13 @@ proc repair_round {label base} {
   set touched [cell_changes $before_cells [cell_states]]
   puts "$label: [dict size $touched] cells changed"
 
-  # route the whole block again
+  # Route the changed nets globally, then clear every signal wire for the detailed route.
+  global_route -end_incremental -congestion_report_file $base.congestion.rpt
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-  foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -allow_congestion -congestion_iterations 40 -congestion_report_file $base.congestion.rpt
   route_detail $base.drt_violations.rpt
   set antenna [repair_antenna_rounds $base.antennas $base.drt_violations.rpt 4]
   set markers [router_markers $base.drt_violations.rpt]
@@ -243,8 +272,6 @@ proc repair_round_outside {label database base {reference ""}} {
   set ::env(ROUND_BASE) $base
   set ::env(ROUND_REFERENCE) $reference
   exec openroad -exit -no_init -no_splash -threads [thread_count] $::flow_dir/round.tcl >& $base.log
-  set file [open $base.figures]
-  set figures [read $file]
-  close $file
+  set figures [read_figures $base.figures]
   return $figures
 }

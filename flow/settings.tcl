@@ -105,6 +105,7 @@ set sram_strap5_pitch 15.0
 # placement
 set place_density_margin 0.08
 set handoff_registers {g_worker*alpha_relative*_reg* g_worker*beta_hold*_reg*}
+set port_buffer_cell sg13g2_buf_4
 set tie_fanout 8
 set tie_reach 40.0
 set max_wire_length 500
@@ -112,11 +113,11 @@ set setup_margin 0.0
 set hold_margin 0.03
 
 # Repair on routed wires aims a little past the period, because the changed nets are timed
-# without wires until they are extracted again. No round runs by default: a round routes the
-# whole block again, and pass 15's first round went from -2.017 to -7.141 ns as worker 0's
-# alpha_relative inputs took new detours.
+# on their global routes until they are extracted again. Each round keeps the global route of
+# the nets that it leaves alone and routes the block again in detail (about 40 minutes on
+# 8 threads). The base takes one round, and the ECO rounds follow on its routed database.
 set routed_setup_margin 0.05
-set routed_repair_rounds 0
+set routed_repair_rounds 1
 
 # global route
 set route_fanout_limit 500
