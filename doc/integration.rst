@@ -206,8 +206,8 @@ own trees against the block's insertion at each corner, or the ``sym_`` and
 ``out_`` budgets will not hold. Take the figures from the table below. They
 come from ``checks/clock_tree.tcl`` on the final database of each revision
 (``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
-``MODE=func``, one run for each ``CORNER``). The base figures are those of
-routed pass 15 and of its one-round ECO, neither of which is signed off.
+``MODE=func``, one run for each ``CORNER``). The figures are those of routed
+pass 20 and of its ECO, neither of which is signed off.
 
 .. list-table:: dec_clk insertion delay, functional mode
    :header-rows: 1
@@ -219,18 +219,18 @@ routed pass 15 and of its one-round ECO, neither of which is signed off.
      - ECO, shortest (ns)
      - ECO, longest (ns)
    * - slow
-     - 2.129
-     - 2.773
+     - 2.184
+     - 2.762
      - 2.127
      - 2.819
    * - typical
-     - 1.402
-     - 1.927
+     - 1.471
+     - 1.940
      - 1.400
      - 1.996
    * - fast
-     - 0.999
-     - 1.442
+     - 1.042
+     - 1.460
      - 0.998
      - 1.508
 
@@ -249,7 +249,7 @@ Power
 
 The supply pins are VDD and VSS, as vertical TopMetal1 straps 4.0 um wide at
 a pitch of 75.6 um for each net over the full height of the block, 29 for
-VDD and 28 for VSS in routed pass 15. Each SRAM's VDDARRAY is
+VDD and 28 for VSS in routed pass 20. Each SRAM's VDDARRAY is
 joined to VDD inside the block.
 
 You must feed the straps from horizontal TopMetal2 straps of both nets at a
@@ -276,19 +276,19 @@ must keep the sum within the chip's own rail budget.
      - ECO revision
    * - Static drop, VDD
      - 3%
-     - 0.31% (3.8 mV), pass 15
+     - 0.30% (3.6 mV), pass 20
      - 0.35% (4.2 mV), ECO on pass 15
    * - Static drop, VSS
      - 3%
-     - 1.94% (23.3 mV), pass 15
+     - 1.88% (22.5 mV), pass 20
      - 2.05% (24.5 mV), ECO on pass 15
    * - Power on the workload, typical corner
      - none
-     - 114.4 mW at 8.8 ns, pass 15 (28.1 mW of it in the clock tree)
+     - 114.8 mW at 8.8 ns, pass 20
      - 119.0 mW at 8.5 ns, ECO on pass 15
 
 These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
-``signoff/sctcm_dec_eco.toml`` on the final databases of pass 15 and of its
+``signoff/sctcm_dec_eco.toml`` on the final databases of pass 20 and of its
 ECO, with the activity of the testbench's sustained
 workload run. The largest VSS drop lies at the clock driver of worker 0
 (``clock_worker_0_drive``), near the middle of the block. The base is not
@@ -358,37 +358,37 @@ for tape-out while any of its lines is open.
      - Base, 8.8 ns
      - ECO, 8.5 ns
    * - ``signoff run`` result
-     - not signed off: pass 15, SIGNOFF OPEN
+     - not signed off: pass 20, SIGNOFF OPEN with the pending list
      - not signed off: one ECO round on pass 15, SIGNOFF OPEN
        (``runs/eco-pass15.rst``)
    * - Setup and hold, every mode and corner
-     - open: pass 15 setup -2.017 ns (184 endpoints), hold -0.028 ns at
-       fast; at 8.5 ns the same database has -2.317 ns (313 endpoints)
+     - open: pass 20 setup -2.333 ns (41 endpoints), hold met (+0.010 ns
+       at fast); at 8.5 ns the same database has -2.633 ns (137 endpoints)
      - open: setup -6.499 ns, hold -0.199 ns after one round on pass 15;
        the trial on pass 4 reached -0.318 ns (extracted, not sign-off)
    * - Slew, capacitance and fanout
-     - open: pass 15, 90 slew and 35 capacitance pins at slow, 96 ports
-       without a buffer
+     - open: pass 20, 9 slew and 22 capacitance pins at slow, the 8
+       ``scan_out`` ports without a buffer
      - open: 91 slew and 41 capacitance pins at slow
    * - Antennas
-     - open: 5 nets on pass 15
+     - open: 7 nets on pass 20
      - open: 7 nets
    * - DRC and LVS
-     - clean on pass 15
+     - clean on pass 20
      - clean
    * - Static drop
-     - 0.31% VDD, 1.94% VSS on pass 15
+     - 0.30% VDD, 1.88% VSS on pass 20
      - 0.35% VDD, 2.05% VSS at 8.5 ns (119.0 mW)
    * - Equivalence with the frozen RTL
-     - ``equiv`` and ``rtl`` pass on pass 15
+     - ``equiv`` and ``rtl`` pass on pass 20
      - ``equiv`` against the base netlist and ``rtl`` pass
    * - Clock insertion and skew (``checks/clock_tree.tcl``)
-     - open: skew 0.644 ns at slow on pass 15 (insertion 2.129 to 2.773 ns)
+     - passes on pass 20: skew 0.579 ns at slow (insertion 2.184 to 2.762 ns)
      - open: skew 0.693 ns at slow
    * - ECO budget of 3% of instances
      - not applicable
      - 1.32%, ``checks/eco_budget.tcl`` passes
    * - View read-back (``checks/views_readback.tcl``)
-     - passes on pass 15 (201 pins on their edges, three Liberty corners each
+     - passes on pass 20 (201 pins on their edges, three Liberty corners each
        written in a session of its own)
      - not run (``make eco-views`` not built for this database)

@@ -912,7 +912,9 @@ the trunk passes near it, so that its insertion matches the rest. The tool
 builds the leaf trees below the taps. The flow then moves every buffer of
 those trees to the middle of the pins that it drives, leaves first, because
 the tool left about one buffer in six 300 um or more from its loads, and
-those leaves came up to 0.8 ns late.
+those leaves came up to 0.8 ns late. Registers that the tool leaves on a net
+that also drives tree buffers get a leaf buffer of their own, so that every
+register sits the same number of stages below its tap.
 
 The planned insertion is about 2.2 ns at the slow corner (estimate), against
 the limit of 3.0 ns. The longest branch runs from the root to the far corner

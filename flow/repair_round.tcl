@@ -151,6 +151,17 @@ proc hold_clock_tree {hold} {
   return [list $insts [llength [lsort -unique $nets]]]
 }
 
+# Repair design rules, setup and hold. Setup is repaired by sizing, pin swaps and clones only: a
+# new buffer is placed by its Steiner tree, which crosses the macro rows that the route has to
+# go round (pass 19, round 1: a buffer north of window bank 0 driving a load 170 um south of it
+# got 1,282 um of guides, and setup went from -2.017 to -6.242 ns).
+proc repair_steps {} {
+  global routed_setup_margin hold_margin
+  repair_design -match_cell_footprint
+  repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering -match_cell_footprint
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
+}
+
 # Legalize with a small vertical reach first, so that no cell jumps a macro row. Left free, the
 # legalizer moved cells that the repair had sized up from the full alpha channel to the rows
 # north of window bank 0, 170 um away but more than 1 mm by wire (pass 19, round 1 without new
@@ -215,13 +226,18 @@ proc repair_round {label base} {
     }
   }
 
-  # Repair on the extracted wires. Setup is repaired by sizing, pin swaps and clones only: a
-  # new buffer is placed by its Steiner tree, which crosses the macro rows that the route has
-  # to go round (pass 19, round 1: a buffer north of window bank 0 driving a load 170 um south
-  # of it got 1,282 um of guides, and setup went from -2.017 to -6.242 ns).
-  repair_design -match_cell_footprint
-  repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering -match_cell_footprint
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
+  # Repair on the extracted wires. If the global route of a changed net misses one of its pins, the repair stops (RSZ-0074 on
+  # the routed base of the 8.5 ns ECO, where cells had moved into the next gcell after their
+  # nets were routed). It then starts again with the changed nets on placement estimates.
+  if {[catch {repair_steps} message]} {
+    puts "$label: $message"
+    puts "$label: the changed nets are timed on placement estimates from here"
+    estimate_parasitics -placement
+    foreach corner $::corners {
+      read_spef -corner $corner $base.before.$corner.spef
+    }
+    repair_steps
+  }
 
   # Legalize the new and resized cells around the locked ones. Buffers that the repair
   # removed are gone from the block, so cells are found by name.

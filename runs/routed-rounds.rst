@@ -157,8 +157,19 @@ that ``flow/drt.tcl`` issues, followed by the extraction at the end of
 ``flow/drt.tcl``. The stage stamps were then written again against the
 committed files, whose other differences from the run are comments, the
 refactored buffer step of ``flow/cts.tcl`` (``7_cts.odb`` rebuilt with it is
-identical) and ``routed_repair_rounds``. ``make finish gds`` then ran on the
-result.
+identical), ``routed_repair_rounds`` and a fallback in the round for a failed
+global-route estimate, which pass 20's round did not reach. ``make finish
+gds`` then ran on the result. The log of pass 20's first detailed route
+(``drt.log``) was later overwritten by a start of the stage that was stopped
+at once, so the figures of that part are quoted from the round's ``before``
+extraction above.
+
+The ECO's first start on pass 20 stopped in its round with
+``RSZ-0074 Failed to build tree from global routes for pin 'rebuffer16927/X'
+and net 'net16926' ... found route to 4 pins, expected 5``: the pin had moved
+into the next gcell after the net was routed. Routing again the nets whose
+guides miss a pin did not clear it, so a round whose repair stops this way now
+starts the repair again with the changed nets on placement estimates.
 
 What stays open
 ---------------

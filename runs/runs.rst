@@ -210,13 +210,40 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - 0
      - -2.26 / -79; -2.41 / -50 after repair
      - 59%
+   * - pass 18
+     - pass 15's routed database, one round that keeps the guides
+     - routed repair round
+     - 41,192
+     - as pass 15
+     - as pass 15
+     - as pass 15
+     - routed -2.017 / -93.6 before, -6.125 / -142.1 after the round
+     - 58%
+   * - pass 19
+     - ``5a19a78`` with port buffers and leaves for mixed clock nets
+     - detailed route; rounds tried on its database
+     - 41,192
+     - -0.089 / -0.09
+     - +0.018
+     - 0
+     - -4.45 / -120; -1.00 / -9.7 after repair; routed -2.017 / -100.5, 0 router markers
+     - 59%
+   * - pass 20
+     - ``3860bed`` (fitted layer capacitance, rounds that keep the guides)
+     - GDS and sign-off, one routed repair round
+     - 41,192
+     - -0.089 / -0.09
+     - +0.018
+     - 0
+     - -4.27 / -242; -1.21 / -6.8 after repair; routed -2.565 / -37.1, after the round -2.333 / -21.5, 0 router markers
+     - 59%
 
 Records: the first placement (run 1) in ``first-placement.rst``, the global
 routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
 the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
 in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, passes 7 to
-11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO round on pass 15 in
+11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO round on pass 15 in
 ``eco-pass15.rst``, the
 register names that the ``rtl`` comparison paired wrongly in
 ``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in

@@ -1,15 +1,15 @@
 name,figure,value
 sctcm_dec,bench_frame_cycles,8913
-sctcm_dec,cell_area_um2,915494
+sctcm_dec,cell_area_um2,919857
 sctcm_dec,core_area_um2,3.08218e+06
 sctcm_dec,die_area_um2,3.16037e+06
 sctcm_dec,excepted_endpoints,230
 sctcm_dec,exceptions,26
-sctcm_dec,hold_slack_ns,-0.027522
+sctcm_dec,hold_slack_ns,0.009746
 sctcm_dec,max_delays_ns,68.8
 sctcm_dec,period_ns,8.8
-sctcm_dec,power_mw,114.447
-sctcm_dec,setup_slack_ns,-2.01723
+sctcm_dec,power_mw,114.825
+sctcm_dec,setup_slack_ns,-2.333
 sctcm_dec,synth_cells,41178
 sctcm_dec,timed_endpoints,31443
-sctcm_dec,wire_length_um,3.98228e+06
+sctcm_dec,wire_length_um,4.01921e+06

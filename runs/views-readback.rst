@@ -70,3 +70,17 @@ of its own, and the read-back passed::
 
 The fast view's clock-tree arcs are shorter than the slow view's, as they
 must be when each corner is written alone. The ECO set still does not exist.
+
+Pass 20
+-------
+
+``make views`` on pass 20 (``/var/cache/sctcm/pass20/build/views``) wrote
+every view in the same way, and the read-back passed::
+
+  views_readback: pins on their planned edges: 51 west, 35 east, 95 north, 18 south, 2 corner, of 201
+  views_readback: slow sctcm_dec_slow_1p08V_125C: clock pin dec_clk, tree path rise min 2.01481, max 2.62450 ns
+  views_readback: typical sctcm_dec_typ_1p20V_25C: clock pin dec_clk, tree path rise min 1.33336, max 1.77990 ns
+  views_readback: fast sctcm_dec_fast_1p32V_m40C: clock pin dec_clk, tree path rise min 0.93929, max 1.29182 ns
+  views_readback: sctcm_dec.gds: top cells sctcm_dec, box 0.0 0.0 2177.28 1451.52 um, 203 top-level labels
+  views_readback: 201 of 201 LEF signal pins have a GDS label on their layer within their shape
+  views_readback: PASS

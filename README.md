@@ -8,60 +8,62 @@ edge, a 32-bit decoded output on the east edge and an AHB-Lite register slave
 on the north edge. The base revision is timed at 8.8 ns, and a timing ECO on
 its routed database is to reach 8.5 ns.
 
-![Routed layout of pass 15](runs/img/final_pass15.png)
+![Routed layout of pass 20](runs/img/final_pass20.png)
 
-The block is **not signed off**, and neither revision has passed. Pass 15 is
-the latest full pass of the committed flow (commit `f63458c`): synthesis to
-GDS, with 170 um symbol channels, clock-tree buffers placed at their loads and
-the registers that hand boundary metrics between the workers held beside
-their sources (`runs/channel-and-tree.rst`). It routes with no global-route
-overflow and no router markers, and its sign-off run gives SIGNOFF OPEN.
-DRC, LVS, static drop, equivalence with the frozen RTL (`equiv` and `rtl`),
-gate-level simulation, bench, coverage and mutants pass. Setup misses by
-2.017 ns at the slow corner, mostly into worker 0's `alpha_relative`
-registers and the two backward recursions, and slew, antenna, clock-pin slew,
-one partly extracted tie net and the clock skew (0.644 ns against 0.6) stay
-open in `signoff/pending`. A repair round on the routed wires made setup
-worse, because it has to route the whole block again (the router crashes or
-misreads wires when it routes only the changed nets), so the flow runs none.
-The ECO stage ran one round on pass 15 at 8.5 ns and made the worst slack
-worse for the same reason (`runs/eco-pass15.rst`), so there is no ECO
-database fit for hand-off. A trial of the earlier in-session ECO rounds on
-pass 4 is in `runs/eco-trial.rst`. The RTL is frozen at commit
-`8e4bf72` (`runs/rtl-freeze.rst`).
+The block is **not signed off**, and neither revision has passed. Pass 20 is
+the latest full pass of the committed flow (commit `3860bed`): synthesis to
+GDS with 170 um symbol channels, clock-tree buffers at their loads, leaf
+buffers for registers that the tree builder left on branch nets, buffered
+ports, layer capacitance fitted to extraction, and one repair round on the
+routed wires (`runs/routed-rounds.rst`). It routes with no global-route
+overflow and no router markers. Its sign-off run passes DRC, LVS, static drop,
+equivalence with the frozen RTL (`equiv` and `rtl`), gate-level simulation,
+bench, coverage, mutants and parasitics, and meets hold at every corner.
+Setup misses by 2.333 ns at the slow corner on 41 endpoints, all into worker
+0's `alpha_relative` registers, whose input logic the placer splits across
+window bank 0. That miss, a few slew and capacitance pins, the eight
+`scan_out` ports without a buffer, clock-pin slew on 9 pins and 7 antenna
+nets stay open in `signoff/pending` with their causes. The RTL is frozen at
+commit `8e4bf72` (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
-Pass 15 figures come from `signoff run signoff/sctcm_dec.toml` on its final
-database (recorded in `runs/signoff.csv`), from `checks/run_all.sh` and from
-the flow's logs, on the RTL of `8e4bf72` and the flow of `f63458c`. Pass 15
-was built by make in a separate checkout of these flow files, and `make
-signoff` has not yet been run from a clean checkout of this flow.
+Pass 20 figures come from `signoff run signoff/sctcm_dec.toml --record` on its
+final database (recorded in `runs/signoff.csv`), from `checks/run_all.sh` and
+from the flow's logs, on the RTL of `8e4bf72` and the flow of `3860bed`.
+Pass 20 was built by make in a separate checkout; how its one routed round was
+run is stated in `runs/routed-rounds.rst`. `make signoff` has not yet been run
+from a clean checkout of this flow.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame period, two workers | at most 9,600 cycles | 8,913 cycles | bench `workload`, pass 15 sign-off |
+| Frame period, two workers | at most 9,600 cycles | 8,913 cycles | bench `workload`, pass 20 sign-off |
 | Frame period, one worker | at most 19,200 cycles | 17,105 cycles | `tb/run_workers1.sh` |
 | Bit-exact with the model | every decoded bit | 9 frames x 4 variants exact | bench and `tb/run_workers1.sh` |
-| Line and branch coverage | 90% | 99.38% and 98.60% | pass 15 sign-off |
-| Mutants caught | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85%) | pass 15 sign-off (`runs/verification.rst`) |
-| Cells after synthesis | about 31,000 planned | 41,178 | pass 15 sign-off |
-| SRAM macros | 14 | 14 | pass 15 |
-| Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | pass 15 sign-off |
-| Starting utilization | 52% | 51.96% (60.4% after routing) | pass 15 floorplan and sign-off |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | pass 15 sign-off |
-| Setup at 8.8 ns, slow corner | no negative slack | -2.017 ns (184 endpoints, TNS -93.6 ns) | pass 15 sign-off |
-| Hold, every corner | no negative slack | +0.039 ns slow, -0.028 ns fast | pass 15 sign-off |
-| Setup at 8.5 ns on the base | for the ECO | -2.317 ns (313 endpoints, TNS -168.6 ns), extracted | pass 15, `flow/extract.tcl` at 8.5 ns |
-| Clock insertion, slow corner | at most 3.0 ns | 2.129 to 2.773 ns | pass 15, `checks/clock_tree.tcl` |
-| Clock skew, slow corner | at most 0.6 ns | 0.644 ns (flip-flop and SRAM pins) | pass 15, `checks/clock_tree.tcl` |
-| Clock-pin slew, typical | at most 150 ps | 248 ps on 11 of 7,295 pins | pass 15 sign-off |
-| Static IR drop | at most 3% per rail | 0.31% VDD, 1.94% VSS | pass 15 sign-off |
-| Power (workload, typical) | none | 114.4 mW | pass 15 sign-off |
-| DRC and LVS | clean | clean | pass 15 sign-off |
-| Antenna | clean | 5 nets over | pass 15 sign-off |
-| `rtl` and `equiv` comparison | pass | pass | pass 15 sign-off |
-| ECO at 8.5 ns | signs off within 3% of instances | one round on pass 15: setup -6.499 ns (base -2.317 ns), hold -0.199 ns, 1.32% of cells (budget check passes); trial on pass 4: -0.318 ns | `runs/eco-pass15.rst`, `runs/eco-trial.rst` |
+| Line and branch coverage | 90% | 99.38% and 98.60% | pass 20 sign-off |
+| Mutants caught | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85%) | pass 20 sign-off (`runs/verification.rst`) |
+| Cells after synthesis | about 31,000 planned | 41,178 | pass 20 sign-off |
+| SRAM macros | 14 | 14 | pass 20 |
+| Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | pass 20 sign-off |
+| Starting utilization | 52% | 51.96% (59% after placement) | pass 20 floorplan and placement |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | pass 20 sign-off |
+| Setup at 8.8 ns, slow corner | no negative slack | -2.333 ns (41 endpoints, TNS -21.5 ns) | pass 20 sign-off |
+| Hold, every corner | no negative slack | +0.010 ns (fast) | pass 20 sign-off |
+| Setup at 8.5 ns on the base | for the ECO | -2.633 ns (137 endpoints, TNS -45.2 ns), extracted | pass 20, `make eco` base row |
+| Clock insertion, slow corner | at most 3.0 ns | 2.184 to 2.762 ns | pass 20, `checks/clock_tree.tcl` |
+| Clock skew, slow corner | at most 0.6 ns | 0.579 ns (flip-flop and SRAM pins) | pass 20, `checks/clock_tree.tcl` |
+| Clock-pin slew, typical | at most 150 ps | 241 ps on 9 of 7,295 pins | pass 20 sign-off |
+| Static IR drop | at most 3% per rail | 0.30% VDD, 1.88% VSS | pass 20 sign-off |
+| Power (workload, typical) | none | 114.8 mW | pass 20 sign-off |
+| DRC and LVS | clean | clean | pass 20 sign-off |
+| Antenna | clean | 7 nets over | pass 20 sign-off |
+| `rtl` and `equiv` comparison | pass | pass | pass 20 sign-off |
+| ECO at 8.5 ns | signs off within 3% of instances | ECO_RESULT | ECO_SOURCE |
+
+`checks/run_all.sh` on pass 20 passes all ten of the project's own checks:
+the four-state reset simulation on the RTL, the synthesized and the final
+netlist, the scan shift through all eight chains, and the clock tree at the
+three corners in both modes.
 
 The five mutants that survive at `8e4bf72` besides the one proved equivalent
 are listed as bench weaknesses in `runs/verification.rst`, with their proof
@@ -90,10 +92,11 @@ steps and takes about 8 minutes on 8 cores.
 Flow stages are make targets, each writing a database under `build/flow/`:
 `synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `grt`, then `cts`,
 `route`, `drt` (detailed route and antenna repair, then as many timing
-repair rounds on the extracted wires as `routed_repair_rounds` sets, none by
+repair rounds on the extracted wires as `routed_repair_rounds` sets, one by
 default), `finish`, `gds` and `views`. `make eco` times a copy of the routed
 base at 8.5 ns and repairs it in rounds, each in a session of its own that
-routes the block again (`build/eco/`, round table `rounds.txt`), with the budget check
+keeps the stored global route and routes the block again in detail
+(`build/eco/`, round table `rounds.txt`), with the budget check
 `checks/eco_budget.tcl`, and `make eco-views` writes the ECO's views. A stage
 reruns only when the content of its inputs changes. `make signoff` builds both
 revisions to GDS and views, runs the sign-off command on
