@@ -221,18 +221,18 @@ pass 20 and of its ECO, neither of which is signed off.
    * - slow
      - 2.184
      - 2.762
-     - 2.127
-     - 2.819
+     - 2.173
+     - 2.764
    * - typical
      - 1.471
      - 1.940
-     - 1.400
-     - 1.996
+     - 1.462
+     - 1.938
    * - fast
      - 1.042
      - 1.460
-     - 0.998
-     - 1.508
+     - 1.038
+     - 1.457
 
 Each Liberty view also carries the insertion to the port registers as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``dec_clk`` and
@@ -277,15 +277,15 @@ must keep the sum within the chip's own rail budget.
    * - Static drop, VDD
      - 3%
      - 0.30% (3.6 mV), pass 20
-     - 0.35% (4.2 mV), ECO on pass 15
+     - 0.31% (3.7 mV), ECO on pass 20
    * - Static drop, VSS
      - 3%
      - 1.88% (22.5 mV), pass 20
-     - 2.05% (24.5 mV), ECO on pass 15
+     - 1.95% (23.3 mV), ECO on pass 20
    * - Power on the workload, typical corner
      - none
      - 114.8 mW at 8.8 ns, pass 20
-     - 119.0 mW at 8.5 ns, ECO on pass 15
+     - 118.9 mW at 8.5 ns, ECO on pass 20
 
 These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
 ``signoff/sctcm_dec_eco.toml`` on the final databases of pass 20 and of its
@@ -359,36 +359,38 @@ for tape-out while any of its lines is open.
      - ECO, 8.5 ns
    * - ``signoff run`` result
      - not signed off: pass 20, SIGNOFF OPEN with the pending list
-     - not signed off: one ECO round on pass 15, SIGNOFF OPEN
-       (``runs/eco-pass15.rst``)
+     - not signed off: one ECO round on pass 20, SIGNOFF OPEN with the
+       pending list (``runs/eco-pass20.rst``)
    * - Setup and hold, every mode and corner
      - open: pass 20 setup -2.333 ns (41 endpoints), hold met (+0.010 ns
        at fast); at 8.5 ns the same database has -2.633 ns (137 endpoints)
-     - open: setup -6.499 ns, hold -0.199 ns after one round on pass 15;
-       the trial on pass 4 reached -0.318 ns (extracted, not sign-off)
+     - open: setup -3.041 ns (91 endpoints) after one round on pass 20,
+       hold met; the trial on pass 4 reached -0.318 ns (extracted, not
+       sign-off)
    * - Slew, capacitance and fanout
      - open: pass 20, 9 slew and 22 capacitance pins at slow, the 8
        ``scan_out`` ports without a buffer
-     - open: 91 slew and 41 capacitance pins at slow
+     - open: 4 slew and 17 capacitance pins at slow, the 8 ``scan_out``
+       ports without a buffer
    * - Antennas
      - open: 7 nets on pass 20
-     - open: 7 nets
+     - open: 4 nets
    * - DRC and LVS
      - clean on pass 20
      - clean
    * - Static drop
      - 0.30% VDD, 1.88% VSS on pass 20
-     - 0.35% VDD, 2.05% VSS at 8.5 ns (119.0 mW)
+     - 0.31% VDD, 1.95% VSS at 8.5 ns (118.9 mW)
    * - Equivalence with the frozen RTL
      - ``equiv`` and ``rtl`` pass on pass 20
      - ``equiv`` against the base netlist and ``rtl`` pass
    * - Clock insertion and skew (``checks/clock_tree.tcl``)
      - passes on pass 20: skew 0.579 ns at slow (insertion 2.184 to 2.762 ns)
-     - open: skew 0.693 ns at slow
+     - passes: skew 0.591 ns at slow (insertion 2.173 to 2.764 ns)
    * - ECO budget of 3% of instances
      - not applicable
-     - 1.32%, ``checks/eco_budget.tcl`` passes
+     - 0.34%, ``checks/eco_budget.tcl`` passes
    * - View read-back (``checks/views_readback.tcl``)
      - passes on pass 20 (201 pins on their edges, three Liberty corners each
        written in a session of its own)
-     - not run (``make eco-views`` not built for this database)
+     - passes on the ECO of pass 20 (``make eco-views``)

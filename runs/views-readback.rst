@@ -53,8 +53,8 @@ Lines from the bad copy::
   views_readback: 6 mismatches
   views_readback: FAIL
 
-Not checked: a PASS on a complete set, which needs a rerun of ``make views``,
-and the ECO set, which does not exist yet.
+Not checked on pass 3: a PASS on a complete set, which needed a rerun of
+``make views``, and the ECO set, which did not exist then.
 
 Pass 15
 -------
@@ -69,7 +69,7 @@ of its own, and the read-back passed::
   views_readback: PASS
 
 The fast view's clock-tree arcs are shorter than the slow view's, as they
-must be when each corner is written alone. The ECO set still does not exist.
+must be when each corner is written alone.
 
 Pass 20
 -------
@@ -83,4 +83,16 @@ every view in the same way, and the read-back passed::
   views_readback: fast sctcm_dec_fast_1p32V_m40C: clock pin dec_clk, tree path rise min 0.93929, max 1.29182 ns
   views_readback: sctcm_dec.gds: top cells sctcm_dec, box 0.0 0.0 2177.28 1451.52 um, 203 top-level labels
   views_readback: 201 of 201 LEF signal pins have a GDS label on their layer within their shape
+  views_readback: PASS
+
+ECO on pass 20
+--------------
+
+``make eco-views`` on the ECO database of ``eco-pass20.rst``
+(``/var/cache/sctcm/pass20/build/eco_views``) wrote the same set at 8.5 ns,
+and the read-back passed::
+
+  views_readback: slow sctcm_dec_slow_1p08V_125C: clock pin dec_clk, tree path rise min 2.00333, max 2.62491 ns
+  views_readback: typical sctcm_dec_typ_1p20V_25C: clock pin dec_clk, tree path rise min 1.32527, max 1.77805 ns
+  views_readback: fast sctcm_dec_fast_1p32V_m40C: clock pin dec_clk, tree path rise min 0.93521, max 1.28619 ns
   views_readback: PASS

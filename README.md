@@ -23,8 +23,13 @@ Setup misses by 2.333 ns at the slow corner on 41 endpoints, all into worker
 0's `alpha_relative` registers, whose input logic the placer splits across
 window bank 0. That miss, a few slew and capacitance pins, the eight
 `scan_out` ports without a buffer, clock-pin slew on 9 pins and 7 antenna
-nets stay open in `signoff/pending` with their causes. The RTL is frozen at
-commit `8e4bf72` (`runs/rtl-freeze.rst`).
+nets stay open in `signoff/pending` with their causes. The ECO stage ran one
+round on pass 20 at 8.5 ns (`runs/eco-pass20.rst`). It stayed within 0.34% of
+the cells and kept hold met, but its repair fell back to placement estimates
+and the worst setup slack went from -2.633 to -3.041 ns, so the ECO revision
+is not signed off either. Both revisions' views are built and read back
+(`runs/views-readback.rst`). The RTL is frozen at commit `8e4bf72`
+(`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
@@ -58,12 +63,13 @@ from a clean checkout of this flow.
 | DRC and LVS | clean | clean | pass 20 sign-off |
 | Antenna | clean | 7 nets over | pass 20 sign-off |
 | `rtl` and `equiv` comparison | pass | pass | pass 20 sign-off |
-| ECO at 8.5 ns | signs off within 3% of instances | ECO_RESULT | ECO_SOURCE |
+| ECO at 8.5 ns | signs off within 3% of instances | one round on pass 20: setup -3.041 ns (91 endpoints, TNS -72.8 ns; base -2.633 ns), hold met, 0.34% of cells (budget check passes), SIGNOFF OPEN with the pending list | `runs/eco-pass20.rst`, ECO sign-off (`--record`) |
 
 `checks/run_all.sh` on pass 20 passes all ten of the project's own checks:
 the four-state reset simulation on the RTL, the synthesized and the final
 netlist, the scan shift through all eight chains, and the clock tree at the
-three corners in both modes.
+three corners in both modes. It passes on the ECO's netlist and database as
+well (skew 0.591 ns at slow).
 
 The five mutants that survive at `8e4bf72` besides the one proved equivalent
 are listed as bench weaknesses in `runs/verification.rst`, with their proof
