@@ -31,7 +31,7 @@ set taken [dict create]
 
 # Put a cell in the free row nearest to y (in the given direction, +1 up or -1 down), as close
 # to x as that row allows. Cells put here stay fixed (FIRM) until global placement has run.
-proc put_near {inst x y direction} {
+proc put_near {inst x y direction {spread 2}} {
   global row_spans row_ys taken
   set width [[$inst getMaster] getWidth]
   set candidates [lsort -integer -index 0 [lmap row_y $row_ys {
@@ -43,7 +43,11 @@ proc put_near {inst x y direction} {
     foreach span [dict get $row_spans $row_y] {
       lassign $span x0 x1
       set used [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
-      foreach try [list $x [expr {$x - 2 * $width}] [expr {$x + 2 * $width}] [expr {$x - 4 * $width}] [expr {$x + 4 * $width}]] {
+      set tries [list $x]
+      for {set step 1} {$step <= $spread} {incr step} {
+        lappend tries [expr {$x - 2 * $step * $width}] [expr {$x + 2 * $step * $width}]
+      }
+      foreach try $tries {
         set left [expr {$x0 + (($try - $x0) / 480) * 480}]
         if {$left < $x0 || $left + $width > $x1} continue
         set free 1
@@ -127,9 +131,11 @@ puts "gpl: $port_flops port registers placed beside their pins"
 # place globally
 global_placement -routability_driven -timing_driven -density $density
 
-# Find the registers that feed a register's data input through logic alone.
-proc source_registers {flop} {
+# Find the registers that feed a register's data input through logic alone, and the logic
+# cells on the way.
+proc input_cone {flop} {
   set sources {}
+  set cells {}
   set seen [dict create]
   set queue [list [[$flop findITerm D] getNet]]
   while {[llength $queue] > 0 && [dict size $seen] < 2000} {
@@ -144,6 +150,7 @@ proc source_registers {flop} {
         lappend sources $driver
         continue
       }
+      lappend cells $driver
       foreach input [$driver getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
           lappend queue [$input getNet]
@@ -151,42 +158,52 @@ proc source_registers {flop} {
       }
     }
   }
-  return [lsort -unique $sources]
+  return [list [lsort -unique $sources] [lsort -unique $cells]]
 }
 
-# Move the registers that hand boundary metrics to the other worker beside the registers that
-# they are formed from, and hold them there until legalization. The placer put worker 0's
-# alpha_relative registers beside worker 1, across the four window banks from the alpha
-# registers, and the global route took their inputs round the banks (pass 14: setup -4.75 ns
-# at global route on 14 of them). The crossing itself is a register-to-register hop, which the
-# repair buffers. Placing globally again with the channels blocked did worse (pass 16).
-set handoffs 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  set match 0
-  foreach pattern $handoff_registers {
-    if {[string match $pattern $name]} {
-      set match 1
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Move the registers that hand boundary metrics to the other worker, with their whole input
+# cone, to the middle of their source registers, and hold them there until legalization.
+# Synthesis shares the first subtraction of worker 0's relative alpha with the window bank's
+# write data, and the placer put those shared cells in the alpha channel, south of window
+# bank 0, with the rest of the chain north of it. Each path then went round the bank four
+# times (pass 20: setup -2.333 ns on alpha_relative[2]). Taken north, the cone crosses the
+# bank once, on the way to the write-data registers at the macro's pins, which have the cycle
+# to themselves. Moving only the registers (pass 15) or only the logic that no other register
+# reads (pass 17) left the crossings in place. The registers that launch the crossing to
+# worker 1 (alpha_saved) follow, so that their clock leaf stays short (pass 20: alpha_saved[14]
+# beside worker 1 on a leaf in the alpha channel, 241 ps of clock slew at typical).
+
+# Take the patterns in order, so that a register placed beside another hand-off register
+# finds that one already moved.
+set handoff_flops {}
+foreach pattern $handoff_registers {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]] && [[$inst getMaster] isSequential] &&
+        $inst ni $handoff_flops} {
+      lappend handoff_flops $inst
     }
   }
-  if {!$match || ![[$inst getMaster] isSequential]} continue
-  set sources [source_registers $inst]
+}
+set moved [dict create]
+foreach flop $handoff_flops {
+  lassign [input_cone $flop] sources cells
   if {[llength $sources] == 0} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach source $sources {
-    lassign [$source getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set x [expr {round($sum_x / [llength $sources])}]
-  set y [expr {round($sum_y / [llength $sources])}]
-  if {[put_near $inst $x $y 1] || [put_near $inst $x $y -1]} {
-    lappend pinned $inst
-    incr handoffs
+  set x [median [lmap source $sources {lindex [$source getLocation] 0}]]
+  set y [median [lmap source $sources {lindex [$source getLocation] 1}]]
+  foreach inst [concat [list $flop] $cells] {
+    if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+    if {[put_near $inst $x $y 1 $handoff_spread] || [put_near $inst $x $y -1 $handoff_spread]} {
+      lappend pinned $inst
+      dict set moved [$inst getName] 1
+    }
   }
 }
-puts "gpl: $handoffs hand-off registers held beside their sources"
+puts "gpl: [llength $handoff_flops] hand-off registers and [dict size $moved] cells of their cones held beside their sources"
 
 # Release the pin-side cells to the legalizer.
 foreach inst $pinned {

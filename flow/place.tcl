@@ -7,6 +7,22 @@ set out $::env(FLOW_OUT)
 # pins and are legalized below.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
+# Buffer the scan outputs as well. They are constant under the functional constraints
+# (scan_mode low), and buffer_ports passes them over.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] scan_out_buffer_$chain]
+  set output [odb::dbNet_create $block scan_out_buffered_$chain]
+  [$buffer findITerm A] connect [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $output
+  [$buffer findITerm X] connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+}
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -match_cell_footprint

@@ -104,7 +104,8 @@ set sram_strap5_pitch 15.0
 
 # placement
 set place_density_margin 0.08
-set handoff_registers {g_worker*alpha_relative*_reg* g_worker*beta_hold*_reg*}
+set handoff_registers {g_worker*alpha_relative*_reg* alpha_saved*_reg* g_worker*beta_hold*_reg*}
+set handoff_spread 12
 set port_buffer_cell sg13g2_buf_4
 set tie_fanout 8
 set tie_reach 40.0
