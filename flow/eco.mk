@@ -3,7 +3,9 @@
 ECO_OUT := build/eco
 ECO_VIEWS_OUT := build/eco_views
 ECO_PERIOD := 8.5
-ECO_ROUNDS := 4
+# Each round takes about 45 minutes on 8 threads, so make signoff runs two. More can be
+# asked for on the command line (make eco ECO_ROUNDS=4).
+ECO_ROUNDS := 2
 ECO_BUDGET_STOP := 2.5
 
 .PHONY: eco eco-budget eco-views
