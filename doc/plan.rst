@@ -832,6 +832,25 @@ An earlier arrangement put the window pairs in the edge bands. That left
 ``2,179 - 2 x 596.48 - 784.48 = 202`` um of gaps, about 500 usable tracks,
 and the same 460 nets would have taken about 90% of them.
 
+Placement across the macro rows
+-------------------------------
+
+The placer measures a net straight across an SRAM, but the route goes round
+the end of the macro row, which can be 900 um for cells 170 um apart. The
+flow therefore places by script the cells whose side of a row is known from
+the data flow, before or just after global placement:
+
+* every SRAM capture flop beside the output pin that it captures, and the
+  port registers beside their pins;
+* worker 0's hand-off registers (``alpha_relative``, then ``alpha_saved``)
+  with their whole input cone at the median of their source registers, north
+  of window bank 0. The first subtraction of that cone is shared with the
+  window bank's write data, and left to the placer it sat in the alpha
+  channel with the rest of the cone north of the bank.
+
+The write data then crosses the bank once, between the subtraction and the
+write registers at the macro's pins, in a cycle of its own.
+
 Pins
 ----
 
@@ -1006,9 +1025,9 @@ sign-off on the globally placed design.
 Sign-off runs ``signoff run signoff/sctcm_dec.toml`` together with the
 project's own scripts below, and ``checks/run_all.sh`` runs the first three on
 what make has built. ``make signoff`` builds the base revision to GDS and
-views, then runs the command, the floorplan check on the final database and
-``checks/run_all.sh``. The ECO revision is not part of it yet, because the ECO
-stage has not been written.
+views, runs the ECO stage on a copy of the routed base and builds the ECO's
+GDS and views, then runs the command on both configurations, the floorplan
+check on both final databases and ``checks/run_all.sh`` on each revision.
 
 .. list-table::
    :header-rows: 1
@@ -1031,8 +1050,9 @@ stage has not been written.
    * - ``tb/run_workers1.sh``
      - the workload with ``WORKERS = 1`` against the model
 
-The ECO stage, once written, must count the instances that it resizes, adds
-or moves, and fail above 3% of the routed base design's instances.
+The ECO stage counts the instances that it resizes, adds or moves against the
+routed base (``checks/eco_budget.tcl``) and fails above 3% of the base
+design's instances.
 
 The RTL is flat at sign-off, so the block is a single level. Flat timing is
 what the sign-off command already measures, and no script for timing across

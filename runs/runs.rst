@@ -237,13 +237,76 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - 0
      - -4.27 / -242; -1.21 / -6.8 after repair; routed -2.565 / -37.1, after the round -2.333 / -21.5, 0 router markers
      - 59%
+   * - pass 21a
+     - ``184ec79`` with the hand-off cone and stray source registers moved
+     - global route
+     - 41,192
+     - -0.089 / -0.09
+     - +0.024
+     - 0
+     - -3.46 / -168; -0.71 / -4.2 after repair
+     - 59%
+   * - pass 21b
+     - 21a with the recursion loops fenced
+     - global placement, stopped (GPL-0305)
+     - 41,192
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 59%
+   * - pass 21c
+     - 21a without strays, loops held for a second placement, moves across macros
+     - global route, stopped
+     - 41,192
+     - -0.019 / -0.02
+     - +0.027
+     - 0
+     - -6.29 / -608
+     - 59%
+   * - pass 21d
+     - 21c without the moves across macros
+     - global route, stopped
+     - 41,192
+     - +0.015 / 0
+     - +0.026
+     - 0
+     - -4.83 / -528
+     - 59%
+   * - pass 21e
+     - hand-off cone, ``alpha_saved`` and scan outputs (committed as ``9ea1b56``)
+     - global route
+     - 41,192
+     - -0.089 / -0.09
+     - +0.024
+     - 0
+     - -3.24 / -172; -0.83 / -4.2 after repair
+     - 59%
+   * - pass 21f
+     - 21e with moves across macros
+     - global route
+     - 41,192
+     - -0.096 / -0.10
+     - +0.018
+     - 0
+     - -3.60 / -140; -2.09 / -18.3 after repair
+     - 59%
+   * - pass 21g
+     - 21e with a timing-driven net weight of 4.0
+     - global route
+     - 41,192
+     - +0.029 / 0
+     - +0.021
+     - 0
+     - -2.98 / -188; -0.82 / -5.6 after repair
+     - 59%
 
 Records: the first placement (run 1) in ``first-placement.rst``, the global
 routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
 the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
 in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, passes 7 to
-11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
+11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 21g in ``placement-crossings.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
 ``eco-pass15.rst`` and ``eco-pass20.rst``, the
 register names that the ``rtl`` comparison paired wrongly in
 ``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in
