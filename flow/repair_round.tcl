@@ -187,7 +187,7 @@ proc legalize_near {} {
 # 11 in FlexPA). So each round clears every signal wire and is the only detailed route of its
 # session. The guides stay, because a fresh global route of the whole block moved worker 0's
 # alpha_relative inputs onto new detours (pass 15, round 1: -2.017 to -7.141 ns).
-proc repair_round {label base} {
+proc repair_round {label base {route incremental}} {
   global signal_layers layer_adjustment routed_setup_margin hold_margin
   set block [ord::get_db_block]
 
@@ -201,15 +201,20 @@ proc repair_round {label base} {
   }
 
   # Start the global router from the stored guides, so that it reroutes only the nets that
-  # the repair changes. The nets that the repair changes are timed on their new global routes,
+  # the repair changes. With route set to full, the changed nets are timed on placement
+  # estimates instead and the whole block is routed globally after the repair. The nets that the repair changes are timed on their new global routes,
   # which go round the macros as the detailed route will. On Steiner wires (pass 18) the repair
   # put buffers on both sides of window bank 0 and the round went from -2.017 to -6.125 ns.
   set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
   foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -start_incremental -allow_congestion
-  estimate_parasitics -global_routing
+  if {$route eq "incremental"} {
+    global_route -start_incremental -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
   foreach corner $::corners {
     read_spef -corner $corner $base.before.$corner.spef
   }
@@ -229,7 +234,9 @@ proc repair_round {label base} {
   # Repair on the extracted wires. If the global route of a changed net misses one of its pins, the repair stops (RSZ-0074 on
   # the routed base of the 8.5 ns ECO, where cells had moved into the next gcell after their
   # nets were routed). It then starts again with the changed nets on placement estimates.
-  if {[catch {repair_steps} message]} {
+  if {$route ne "incremental"} {
+    repair_steps
+  } elseif {[catch {repair_steps} message]} {
     puts "$label: $message"
     puts "$label: the changed nets are timed on placement estimates from here"
     estimate_parasitics -placement
@@ -259,8 +266,13 @@ proc repair_round {label base} {
   set touched [cell_changes $before_cells [cell_states]]
   puts "$label: [dict size $touched] cells changed"
 
-  # Route the changed nets globally, then clear every signal wire for the detailed route.
-  global_route -end_incremental -congestion_report_file $base.congestion.rpt
+  # Route the changed nets globally, or the whole block, then clear every signal wire for the
+  # detailed route.
+  if {$route eq "incremental"} {
+    global_route -end_incremental -congestion_report_file $base.congestion.rpt
+  } else {
+    global_route -allow_congestion -congestion_iterations 40 -congestion_report_file $base.congestion.rpt
+  }
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -282,7 +294,8 @@ proc repair_round {label base} {
 # Run one round in a session of its own on a routed database and return its figures. The
 # round's database is base.output.odb. A file of cell records, if given, is the reference
 # that the round also counts its changes against (total).
-proc repair_round_outside {label database base {reference ""}} {
+proc repair_round_outside {label database base {reference ""} {route incremental}} {
+  set ::env(ROUND_ROUTE) $route
   set ::env(ROUND_LABEL) $label
   set ::env(ROUND_DB) $database
   set ::env(ROUND_BASE) $base

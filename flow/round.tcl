@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 load_stage $::env(ROUND_DB)
 set base $::env(ROUND_BASE)
 
-set figures [repair_round $::env(ROUND_LABEL) $base]
+set figures [repair_round $::env(ROUND_LABEL) $base $::env(ROUND_ROUTE)]
 if {[dict get $figures touched] == 0} {
   file copy -force $::env(ROUND_DB) $base.output.odb
 }

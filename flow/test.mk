@@ -40,15 +40,19 @@ $(FLOW_OUT)/power_sources.toml: flow/power_sources.tcl $(FLOW_OUT)/4_pdn.odb
 	$(OPENROAD) flow/power_sources.tcl 2>&1 | tee $(FLOW_OUT)/power_sources.log
 
 # Full sign-off of both revisions: the whole build to GDS and views, the ECO on the routed
-# base, the sign-off command on each, then the project's own checks on each database
+# base, the sign-off command on each (side by side, logs in build/signoff), then the
+# project's own checks on each database
 .PHONY: signoff
 signoff: $(FLOW_OUT)/final.gds $(VIEWS_OUT)/views.done $(FLOW_OUT)/power_sources.toml \
   $(ECO_OUT)/final.gds $(ECO_OUT)/budget.rpt $(ECO_VIEWS_OUT)/views.done
 	cmp $(FLOW_OUT)/power_sources.toml signoff/sctcm_dec.power.toml || \
 	  { echo "signoff: signoff/sctcm_dec.power.toml differs from the grid's feed points in $(FLOW_OUT)"; exit 1; }
 	status=0; \
-	signoff run signoff/sctcm_dec.toml -j $(TEST_JOBS) || status=1; \
-	signoff run signoff/sctcm_dec_eco.toml -j $(TEST_JOBS) || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/sctcm_dec.toml -j $(TEST_JOBS) > build/signoff/sctcm_dec.log 2>&1 & base=$$!; \
+	signoff run signoff/sctcm_dec_eco.toml -j $(TEST_JOBS) > build/signoff/sctcm_dec_eco.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	cat build/signoff/sctcm_dec.log build/signoff/sctcm_dec_eco.log; \
 	for revision in $(FLOW_OUT) $(ECO_OUT); do \
 	  CHECK_DB=$$revision/final.odb FLOORPLAN_DB=$(FLOW_OUT)/2_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl \
 	    > $$revision/check_floorplan_final.log 2>&1 || status=1; \

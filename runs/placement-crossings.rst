@@ -1,4 +1,4 @@
-Logic placed across the macro rows (passes 21a to 21g)
+Logic placed across the macro rows (passes 21a to 21h)
 ======================================================
 
 Pass 20 missed setup by 2.333 ns on worker 0's ``alpha_relative`` registers.
@@ -100,6 +100,12 @@ route.
      - -0.822 / -5.6
      - worker 1 backward loop into ``beta[34]``
 
+   * - 21h
+     - pass 22's flow, and the registers that each recursion's loop feeds (metric copies and ``beta_last``) held at the middle of its loop registers
+     - -5.779 / -273.2
+     - -4.875 / -98.7, overflow 72 after repair
+     - worker 0 ``bwd_load_reg`` into ``beta[20]``
+
 21e is the committed flow. What the other runs showed:
 
 * 21a moved five alpha registers that the placer had left in the channel, but
@@ -126,6 +132,14 @@ route.
   shorter, counting the way round the macro (234 cells in three sweeps). A
   cell is usually tied to neighbours on its own side by shared selects and
   placement buffers, so the moves split clusters, and the result was worse.
+* 21h held the 40 metric copies (and the 40 ``beta_last`` registers of each
+  backward loop) at the middle of the loop registers, since the placer had put
+  worker 1's ``beta`` copies beside the marginalization unit, 600 um east of
+  the loop (pass 22 at global route: ``loop_metric[0]`` to ``beta[13]``,
+  -0.461 ns). At placement the loop paths stayed the worst (-0.411 ns, pass 22
+  -0.089 ns), and at global route the copies' long outputs to the
+  marginalization unit and the boundary store crowded the symbol channels
+  (overflow 72 after repair, wire length 5.91 mm against 5.04 mm).
 * 21g gave the same worst slack after repair as 21e (-0.822 against -0.827 ns)
   with a worse TNS, and the worst path stayed in worker 1's backward loop.
 

@@ -300,13 +300,22 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - 0
      - -2.98 / -188; -0.82 / -5.6 after repair
      - 59%
+   * - pass 21h
+     - pass 22's flow with each loop's output registers held at the loop
+     - global route
+     - 41,192
+     - -0.411 / -2.43
+     - +0.024
+     - 1 (72 after repair)
+     - -5.78 / -273; -4.88 / -98.7 after repair
+     - 59%
 
 Records: the first placement (run 1) in ``first-placement.rst``, the global
 routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
 the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
 in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, passes 7 to
-11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 21g in ``placement-crossings.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
+11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 21h in ``placement-crossings.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
 ``eco-pass15.rst`` and ``eco-pass20.rst``, the
 register names that the ``rtl`` comparison paired wrongly in
 ``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in
