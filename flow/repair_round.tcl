@@ -266,17 +266,23 @@ proc repair_round {label base {route incremental}} {
   set touched [cell_changes $before_cells [cell_states]]
   puts "$label: [dict size $touched] cells changed"
 
-  # Route the changed nets globally, or the whole block, then clear every signal wire for the
-  # detailed route.
+  # Route the changed nets globally and clear every signal wire for the detailed route. For a
+  # global route of the whole block the wires and the stored guides go first: with the routed
+  # wires in place the global router wrote no guides, and the detailed route followed the old
+  # ones (pass 22, ECO round 1: 45 Metal5 shorts against the grid over symbol bank 4).
   if {$route eq "incremental"} {
     global_route -end_incremental -congestion_report_file $base.congestion.rpt
-  } else {
-    global_route -allow_congestion -congestion_iterations 40 -congestion_report_file $base.congestion.rpt
   }
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    if {$route ne "incremental" && ![$net isSpecial]} {
+      $net clearGuides
+    }
+  }
+  if {$route ne "incremental"} {
+    global_route -allow_congestion -congestion_iterations 40 -congestion_report_file $base.congestion.rpt
   }
   route_detail $base.drt_violations.rpt
   set antenna [repair_antenna_rounds $base.antennas $base.drt_violations.rpt 4]
