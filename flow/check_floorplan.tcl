@@ -196,9 +196,9 @@ proc through_buffers {net} {
 set chained [dict create]
 set chains [tcl::mathop::+ {*}[dict values $scan_chains]]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set net [through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]]
   set length 0
-  # step through the scan_mode gate at the chain's end
+  # step through the port buffer and the scan_mode gate at the chain's end
   set gate [$block findInst "scan_out_gate_$chain"]
   if {$gate eq "NULL" || [[$gate findITerm X] getNet] ne $net} {
     fail "scan_out\[$chain\] is not driven by its scan_mode gate"
