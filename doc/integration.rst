@@ -207,7 +207,7 @@ own trees against the block's insertion at each corner, or the ``sym_`` and
 come from ``checks/clock_tree.tcl`` on the final database of each revision
 (``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
 ``MODE=func``, one run for each ``CORNER``). The figures are those of routed
-pass 20 and of its ECO, neither of which is signed off.
+pass 22 and of its ECO, neither of which is signed off.
 
 .. list-table:: dec_clk insertion delay, functional mode
    :header-rows: 1
@@ -219,20 +219,20 @@ pass 20 and of its ECO, neither of which is signed off.
      - ECO, shortest (ns)
      - ECO, longest (ns)
    * - slow
-     - 2.184
-     - 2.762
-     - 2.173
-     - 2.764
+     - 2.196
+     - 2.890
+     - 2.185
+     - 2.834
    * - typical
-     - 1.471
-     - 1.940
-     - 1.462
-     - 1.938
+     - 1.439
+     - 2.064
+     - 1.430
+     - 2.020
    * - fast
-     - 1.042
-     - 1.460
-     - 1.038
-     - 1.457
+     - 1.021
+     - 1.576
+     - 1.015
+     - 1.541
 
 Each Liberty view also carries the insertion to the port registers as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``dec_clk`` and
@@ -249,7 +249,7 @@ Power
 
 The supply pins are VDD and VSS, as vertical TopMetal1 straps 4.0 um wide at
 a pitch of 75.6 um for each net over the full height of the block, 29 for
-VDD and 28 for VSS in routed pass 20. Each SRAM's VDDARRAY is
+VDD and 28 for VSS in routed pass 22. Each SRAM's VDDARRAY is
 joined to VDD inside the block.
 
 You must feed the straps from horizontal TopMetal2 straps of both nets at a
@@ -276,22 +276,22 @@ must keep the sum within the chip's own rail budget.
      - ECO revision
    * - Static drop, VDD
      - 3%
-     - 0.30% (3.6 mV), pass 20
-     - 0.31% (3.7 mV), ECO on pass 20
+     - 0.09% (1.1 mV), pass 22
+     - 0.09% (1.1 mV), ECO on pass 22
    * - Static drop, VSS
      - 3%
-     - 1.88% (22.5 mV), pass 20
-     - 1.95% (23.3 mV), ECO on pass 20
+     - 1.13% (13.6 mV), pass 22
+     - 1.21% (14.5 mV), ECO on pass 22
    * - Power on the workload, typical corner
      - none
-     - 114.8 mW at 8.8 ns, pass 20
-     - 118.9 mW at 8.5 ns, ECO on pass 20
+     - 114.6 mW at 8.8 ns, pass 22
+     - 119.0 mW at 8.5 ns, ECO on pass 22
 
 These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
-``signoff/sctcm_dec_eco.toml`` on the final databases of pass 20 and of its
+``signoff/sctcm_dec_eco.toml`` on the final databases of pass 22 and of its
 ECO, with the activity of the testbench's sustained
-workload run. The largest VSS drop lies at the clock driver of worker 0
-(``clock_worker_0_drive``), near the middle of the block. The base is not
+workload run. The largest VSS drop in pass 22 lies at a buffer (``wire13373``)
+at x = 696 um, y = 1,001 um, in worker 0's half west of the extrinsic banks. The base is not
 signed off, so take these as the figures of the current layout, not of a
 released one.
 
@@ -358,39 +358,36 @@ for tape-out while any of its lines is open.
      - Base, 8.8 ns
      - ECO, 8.5 ns
    * - ``signoff run`` result
-     - not signed off: pass 20, SIGNOFF OPEN with the pending list
-     - not signed off: one ECO round on pass 20, SIGNOFF OPEN with the
-       pending list (``runs/eco-pass20.rst``)
+     - not signed off: pass 22, SIGNOFF OPEN with the pending list
+     - not signed off: two ECO rounds on pass 22, SIGNOFF OPEN with the
+       pending list (``runs/eco-pass22.rst``)
    * - Setup and hold, every mode and corner
-     - open: pass 20 setup -2.333 ns (41 endpoints), hold met (+0.010 ns
-       at fast); at 8.5 ns the same database has -2.633 ns (137 endpoints)
-     - open: setup -3.041 ns (91 endpoints) after one round on pass 20,
-       hold met; the trial on pass 4 reached -0.318 ns (extracted, not
-       sign-off)
+     - open: pass 22 setup -0.791 ns (31 endpoints), hold met (+0.003 ns
+       at fast); at 8.5 ns the same database has -1.091 ns (129 endpoints)
+     - open: setup -0.958 ns (39 endpoints), hold -0.048 ns at fast
+       (18 endpoints)
    * - Slew, capacitance and fanout
-     - open: pass 20, 9 slew and 22 capacitance pins at slow, the 8
-       ``scan_out`` ports without a buffer
-     - open: 4 slew and 17 capacitance pins at slow, the 8 ``scan_out``
-       ports without a buffer
+     - open: pass 22, 10 slew and 16 capacitance pins at slow
+     - open: 23 slew and 28 capacitance pins at slow
    * - Antennas
-     - open: 7 nets on pass 20
-     - open: 4 nets
+     - open: 1 net on pass 22
+     - clean
    * - DRC and LVS
-     - clean on pass 20
+     - clean on pass 22
      - clean
    * - Static drop
-     - 0.30% VDD, 1.88% VSS on pass 20
-     - 0.31% VDD, 1.95% VSS at 8.5 ns (118.9 mW)
+     - 0.09% VDD, 1.13% VSS on pass 22
+     - 0.09% VDD, 1.21% VSS at 8.5 ns (119.0 mW)
    * - Equivalence with the frozen RTL
-     - ``equiv`` and ``rtl`` pass on pass 20
+     - ``equiv`` and ``rtl`` pass on pass 22
      - ``equiv`` against the base netlist and ``rtl`` pass
    * - Clock insertion and skew (``checks/clock_tree.tcl``)
-     - passes on pass 20: skew 0.579 ns at slow (insertion 2.184 to 2.762 ns)
-     - passes: skew 0.591 ns at slow (insertion 2.173 to 2.764 ns)
+     - open on pass 22: skew 0.694 ns at slow (insertion 2.196 to 2.890 ns)
+     - open: skew 0.649 ns at slow (insertion 2.185 to 2.834 ns)
    * - ECO budget of 3% of instances
      - not applicable
-     - 0.34%, ``checks/eco_budget.tcl`` passes
+     - 1.14%, ``checks/eco_budget.tcl`` passes
    * - View read-back (``checks/views_readback.tcl``)
-     - passes on pass 20 (201 pins on their edges, three Liberty corners each
+     - passes on pass 22 (201 pins on their edges, three Liberty corners each
        written in a session of its own)
-     - passes on the ECO of pass 20 (``make eco-views``)
+     - passes on the ECO of pass 22 (``make eco-views``)

@@ -143,6 +143,55 @@ route.
 * 21g gave the same worst slack after repair as 21e (-0.822 against -0.827 ns)
   with a worse TNS, and the worst path stayed in worker 1's backward loop.
 
+Pass 22
+-------
+
+Pass 22 is ``make signoff`` in a clean checkout of ``259e166``, the flow of
+21e, on 8 threads. Its global route had no overflow before or after the
+repair (-3.301 ns before, -0.461 ns and TNS -3.3 ns after), and the detailed
+route ended with 0 router markers. Extracted, before and after the routed
+repair round in ``flow/drt.tcl``::
+
+    extract drt_repair_1.before: setup -1.226 ns, TNS -25.9 ns, 64 endpoints, hold -0.014 slow -0.095 fast
+    drt: repair round 1, setup -0.791 ns, TNS -6.1 ns, hold 0.100 slow 0.003 fast, 312 cells touched, 1 antenna nets, 0 markers
+
+.. list-table:: Pass 20 and pass 22, slow corner, sign-off (``--record``)
+   :header-rows: 1
+
+   * - Figure
+     - Pass 20
+     - Pass 22
+   * - Setup WNS / TNS
+     - -2.333 / -21.5 ns
+     - -0.791 / -6.1 ns
+   * - Failing endpoints
+     - 41
+     - 31
+   * - Hold WNS (fast)
+     - +0.010 ns
+     - +0.003 ns
+   * - Slew and capacitance pins over (slow)
+     - 9 and 22
+     - 10 and 16
+   * - Ports without a buffer
+     - 8 (``scan_out``)
+     - 0
+   * - Clock pins over 150 ps (typical)
+     - 9 (worst 241 ps)
+     - 6 (worst 232 ps)
+   * - Antenna nets
+     - 7
+     - 1
+   * - Wire length
+     - 4.02 m
+     - 3.97 m
+
+``alpha_relative`` is no longer the worst endpoint. Its worst path now starts
+at ``alpha[20]_reg``, one of the alpha registers that the placer left in the
+alpha channel, and crosses the bank once (-1.226 ns before the round). The
+worst paths after the round are worker 1's backward loop into ``beta_last``
+and ``beta``.
+
 What is left
 ------------
 

@@ -309,13 +309,31 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - 1 (72 after repair)
      - -5.78 / -273; -4.88 / -98.7 after repair
      - 59%
+   * - pass 22
+     - ``259e166`` (hand-off cone, ``alpha_saved``, scan outputs), ``make signoff`` in a clean checkout
+     - GDS and sign-off, one routed repair round, ECO
+     - 41,192
+     - -0.089 / -0.09
+     - +0.024
+     - 0
+     - -3.30 / -182; -0.46 / -3.3 after repair; routed -1.226 / -25.9, after the round -0.791 / -6.1, 0 router markers
+     - 59%
+   * - pass 23x
+     - pass 22's flow with the 30 ``extrinsic`` output registers placed as hand-off registers
+     - clock tree (estimated skew 0.310 ns, pass 22 0.361 ns, flip-flops at slow on placement parasitics)
+     - 41,192
+     - +0.008 / 0
+     - +0.024
+     - not run
+     - not run
+     - 59%
 
 Records: the first placement (run 1) in ``first-placement.rst``, the global
 routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
 the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
 in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, passes 7 to
-11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 21h in ``placement-crossings.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
+11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 22 in ``placement-crossings.rst``, pass 22's ECO in ``eco-pass22.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
 ``eco-pass15.rst`` and ``eco-pass20.rst``, the
 register names that the ``rtl`` comparison paired wrongly in
 ``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in

@@ -1,29 +1,29 @@
 name,figure,value
 sctcm_dec,bench_frame_cycles,8913
-sctcm_dec,cell_area_um2,919857
+sctcm_dec,cell_area_um2,918224
 sctcm_dec,core_area_um2,3.08218e+06
 sctcm_dec,die_area_um2,3.16037e+06
 sctcm_dec,excepted_endpoints,230
 sctcm_dec,exceptions,26
-sctcm_dec,hold_slack_ns,0.009746
+sctcm_dec,hold_slack_ns,0.002548
 sctcm_dec,max_delays_ns,68.8
 sctcm_dec,period_ns,8.8
-sctcm_dec,power_mw,114.825
-sctcm_dec,setup_slack_ns,-2.333
+sctcm_dec,power_mw,114.646
+sctcm_dec,setup_slack_ns,-0.791247
 sctcm_dec,synth_cells,41178
 sctcm_dec,timed_endpoints,31443
-sctcm_dec,wire_length_um,4.01921e+06
+sctcm_dec,wire_length_um,3.97249e+06
 sctcm_dec_eco,bench_frame_cycles,8913
-sctcm_dec_eco,cell_area_um2,920772
+sctcm_dec_eco,cell_area_um2,922709
 sctcm_dec_eco,core_area_um2,3.08218e+06
 sctcm_dec_eco,die_area_um2,3.16037e+06
 sctcm_dec_eco,excepted_endpoints,230
 sctcm_dec_eco,exceptions,26
-sctcm_dec_eco,hold_slack_ns,0.02729
+sctcm_dec_eco,hold_slack_ns,-0.048404
 sctcm_dec_eco,max_delays_ns,68.5
 sctcm_dec_eco,period_ns,8.5
-sctcm_dec_eco,power_mw,118.939
-sctcm_dec_eco,setup_slack_ns,-3.0406
-sctcm_dec_eco,synth_cells,52708
+sctcm_dec_eco,power_mw,118.992
+sctcm_dec_eco,setup_slack_ns,-0.958443
+sctcm_dec_eco,synth_cells,52611
 sctcm_dec_eco,timed_endpoints,31443
-sctcm_dec_eco,wire_length_um,4.02478e+06
+sctcm_dec_eco,wire_length_um,4.0297e+06

@@ -266,3 +266,57 @@ highlight groups, so both workers share each worker colour, the writer shares
 red with the symbol banks and the packer shares dark magenta with the
 registers. Wire lengths are the detailed-route lengths of the nets of the
 data path, from the launching pin to the capture pin.
+
+Pass 22
+-------
+
+The same script on pass 22's final database
+(``UNIT_MAP_IMAGE=runs/img/units_pass22.png``):
+
+.. image:: img/units_pass22.png
+
+The units sit where they sat in pass 3, and the input writer and the output
+packer are still in the crossbar channel. Worker 0's hand-off logic now stays
+north of window bank 0 with the forward recursion, so the worst unit pairs
+are the backward recursions of both workers, whose loops run along their
+symbol channels (``runs/placement-crossings.rst``):
+
+.. list-table:: Worst setup path of each unit pair, pass 22, slow corner
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack (ns)
+     - Failing
+     - Wire (um)
+     - Longest net (um)
+   * - worker 1 backward recursion
+     - worker 1 other
+     - -0.791
+     - 12
+     - 3,912
+     - 1,377
+   * - worker 1 backward recursion
+     - worker 1 backward recursion
+     - -0.473
+     - 2
+     - 3,397
+     - 513
+   * - worker 0 other
+     - worker 0 other
+     - -0.357
+     - 16
+     - 3,223
+     - 871
+   * - worker 0 backward recursion
+     - worker 0 other
+     - -0.166
+     - 1
+     - 3,677
+     - 1,094
+   * - worker 0 backward recursion
+     - worker 0 backward recursion
+     - 0.018
+     - 0
+     - 2,322
+     - 407

@@ -96,3 +96,24 @@ and the read-back passed::
   views_readback: typical sctcm_dec_typ_1p20V_25C: clock pin dec_clk, tree path rise min 1.32527, max 1.77805 ns
   views_readback: fast sctcm_dec_fast_1p32V_m40C: clock pin dec_clk, tree path rise min 0.93521, max 1.28619 ns
   views_readback: PASS
+
+Pass 22 and its ECO
+-------------------
+
+``make signoff`` wrote the views of pass 22 (``build/views``) and of its ECO
+at 8.5 ns (``build/eco_views``, ``eco-pass22.rst``), and both read-backs
+passed. Base::
+
+  views_readback: slow sctcm_dec_slow_1p08V_125C: clock pin dec_clk, tree path rise min 2.00541, max 2.75235 ns
+  views_readback: typical sctcm_dec_typ_1p20V_25C: clock pin dec_clk, tree path rise min 1.30289, max 1.89861 ns
+  views_readback: fast sctcm_dec_fast_1p32V_m40C: clock pin dec_clk, tree path rise min 0.92088, max 1.39050 ns
+  views_readback: 201 of 201 LEF signal pins have a GDS label on their layer within their shape
+  views_readback: PASS
+
+ECO::
+
+  views_readback: slow sctcm_dec_slow_1p08V_125C: clock pin dec_clk, tree path rise min 1.99289, max 2.69208 ns
+  views_readback: typical sctcm_dec_typ_1p20V_25C: clock pin dec_clk, tree path rise min 1.29468, max 1.85679 ns
+  views_readback: fast sctcm_dec_fast_1p32V_m40C: clock pin dec_clk, tree path rise min 0.91522, max 1.36201 ns
+  views_readback: 201 of 201 LEF signal pins have a GDS label on their layer within their shape
+  views_readback: PASS
