@@ -178,32 +178,106 @@ proc median {values} {
 # worker 1 (alpha_saved) follow, so that their clock leaf stays short (pass 20: alpha_saved[14]
 # beside worker 1 on a leaf in the alpha channel, 241 ps of clock slew at typical).
 
-# Take the patterns in order, so that a register placed beside another hand-off register
-# finds that one already moved.
-set handoff_flops {}
-foreach pattern $handoff_registers {
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ ""} [$inst getName]]] && [[$inst getMaster] isSequential] &&
-        $inst ni $handoff_flops} {
-      lappend handoff_flops $inst
+# Find the registers whose names match the patterns, in the patterns' order.
+proc registers_matching {patterns} {
+  set flops {}
+  foreach pattern $patterns {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [string map {\\ ""} [$inst getName]]] && [[$inst getMaster] isSequential] &&
+          $inst ni $flops} {
+        lappend flops $inst
+      }
     }
   }
+  return $flops
 }
-set moved [dict create]
-foreach flop $handoff_flops {
-  lassign [input_cone $flop] sources cells
-  if {[llength $sources] == 0} continue
-  set x [median [lmap source $sources {lindex [$source getLocation] 0}]]
-  set y [median [lmap source $sources {lindex [$source getLocation] 1}]]
-  foreach inst [concat [list $flop] $cells] {
+
+# Hold cells at the middle of the given drivers, skipping cells that are held already, and
+# return how many were moved.
+proc hold_beside {insts drivers} {
+  global pinned moved handoff_spread
+  set x [median [lmap driver $drivers {lindex [$driver getLocation] 0}]]
+  set y [median [lmap driver $drivers {lindex [$driver getLocation] 1}]]
+  set count 0
+  foreach inst $insts {
     if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
     if {[put_near $inst $x $y 1 $handoff_spread] || [put_near $inst $x $y -1 $handoff_spread]} {
       lappend pinned $inst
       dict set moved [$inst getName] 1
+      incr count
     }
   }
+  return $count
+}
+
+# Take the patterns in order, so that a register placed beside another hand-off register
+# finds that one already moved.
+set handoff_flops [registers_matching $handoff_registers]
+set moved [dict create]
+foreach flop $handoff_flops {
+  lassign [input_cone $flop] sources cells
+  if {[llength $sources] == 0} continue
+  hold_beside [concat [list $flop] $cells] $sources
 }
 puts "gpl: [llength $handoff_flops] hand-off registers and [dict size $moved] cells of their cones held beside their sources"
+
+# Find the logic that only a register's data input reads (its fanout-free input cone), and the
+# cells or registers that drive that logic from outside.
+proc private_cone {flop} {
+  set private [dict create]
+  set frontier {}
+  set queue [list [[$flop findITerm D] getNet]]
+  while {[llength $queue] > 0 && [dict size $private] < 500} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {$driver eq $flop || [dict exists $private [$driver getName]]} continue
+      set inside [expr {![[$driver getMaster] isSequential]}]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set reader [$load getInst]
+        if {$reader ne $flop && ![dict exists $private [$reader getName]]} {
+          set inside 0
+        }
+      }
+      if {!$inside} {
+        lappend frontier $driver
+        continue
+      }
+      dict set private [$driver getName] $driver
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [list [dict values $private] [lsort -unique $frontier]]
+}
+
+# Move the register copies that carry a recursion's metrics, and the worker's extrinsic
+# outputs, to the logic that computes them, with the logic that only they read. The placer
+# put them beside their far readers: worker 1's backward metric copies 850 um east of the
+# loop and its beta_last registers across the macro row north of it (pass 22: -0.791 ns into
+# beta_last[3], a 305 fF wire at the end of the loop's cycle, while the copies' outputs had
+# 7 ns to spare). Worker 0's extrinsic registers sat in worker 1's alpha channel on a leaf
+# that arrived 0.7 ns after the earliest sink (pass 22, clock skew 0.694 ns at slow).
+set copy_flops {}
+foreach flop [registers_matching $copy_registers] {
+  if {![dict exists $moved [$flop getName]]} {
+    lappend copy_flops $flop
+  }
+}
+set copy_cells 0
+foreach flop $copy_flops {
+  lassign [private_cone $flop] cells frontier
+  if {[llength $frontier] == 0} continue
+  incr copy_cells [hold_beside [concat [list $flop] $cells] $frontier]
+}
+puts "gpl: [llength $copy_flops] copy and output registers held with $copy_cells cells beside the logic that feeds them"
 
 # Release the pin-side cells to the legalizer.
 foreach inst $pinned {

@@ -87,11 +87,19 @@ proc antenna_nets {file} {
 
 # Repair antennas with diodes or jumpers and route again, until none is left or the rounds run
 # out. Each repair aims 20% under the limit, because the rerouted nets can break it again.
+# Rounds after the second take jumpers only: a diode that the router joins above the long
+# layer leaves that layer's ratio as it was (pass 22: net12937, Metal2 ratio 449 at the port
+# buffer output12937/A after three diodes).
 proc repair_antenna_rounds {base violations rounds} {
   set count [antenna_nets ${base}_0.rpt]
   puts "antennas: round 0, $count nets over the ratio"
   for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    if {$round <= 2} {
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    } elseif {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -jumper_only} message]} {
+      puts "antennas: no jumpers ($message), diodes again"
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    }
     check_placement -verbose
     route_detail $violations
     set count [antenna_nets ${base}_$round.rpt]
@@ -156,10 +164,10 @@ proc hold_clock_tree {hold} {
 # go round (pass 19, round 1: a buffer north of window bank 0 driving a load 170 um south of it
 # got 1,282 um of guides, and setup went from -2.017 to -6.242 ns).
 proc repair_steps {} {
-  global routed_setup_margin hold_margin
-  repair_design -match_cell_footprint
+  global routed_setup_margin routed_hold_margin routed_slew_margin routed_cap_margin
+  repair_design -match_cell_footprint -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
   repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering -match_cell_footprint
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
+  repair_timing -hold -hold_margin $routed_hold_margin -allow_setup_violations -match_cell_footprint
 }
 
 # Legalize with a small vertical reach first, so that no cell jumps a macro row. Left free, the
