@@ -271,11 +271,22 @@ foreach flop [registers_matching $copy_registers] {
     lappend copy_flops $flop
   }
 }
+# Each goes to the outside driver nearest the middle of the registers that its data comes
+# from. The middle of all outside drivers served badly, because the load, step and enable
+# controls count as much as the data there (pass 25 trial: a metric copy went to its load
+# control's driver, 870 um from the loop).
 set copy_cells 0
 foreach flop $copy_flops {
   lassign [private_cone $flop] cells frontier
-  if {[llength $frontier] == 0} continue
-  incr copy_cells [hold_beside [concat [list $flop] $cells] $frontier]
+  lassign [input_cone $flop] sources
+  if {[llength $frontier] == 0 || [llength $sources] == 0} continue
+  set x [median [lmap source $sources {lindex [$source getLocation] 0}]]
+  set y [median [lmap source $sources {lindex [$source getLocation] 1}]]
+  set nearest [lindex [lsort -integer -index 0 [lmap driver $frontier {
+    lassign [$driver getLocation] driver_x driver_y
+    list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $driver
+  }]] 0 1]
+  incr copy_cells [hold_beside [concat [list $flop] $cells] [list $nearest]]
 }
 puts "gpl: [llength $copy_flops] copy and output registers held with $copy_cells cells beside the logic that feeds them"
 
