@@ -258,25 +258,23 @@ proc private_cone {flop} {
   return [list [dict values $private] [lsort -unique $frontier]]
 }
 
-# Move the register copies that carry a recursion's metrics, and the worker's extrinsic
-# outputs, to the logic that computes them, with the logic that only they read. The placer
-# put them beside their far readers: worker 1's backward metric copies 850 um east of the
-# loop and its beta_last registers across the macro row north of it (pass 22: -0.791 ns into
-# beta_last[3], a 305 fF wire at the end of the loop's cycle, while the copies' outputs had
-# 7 ns to spare). Worker 0's extrinsic registers sat in worker 1's alpha channel on a leaf
-# that arrived 0.7 ns after the earliest sink (pass 22, clock skew 0.694 ns at slow).
-set copy_flops {}
-foreach flop [registers_matching $copy_registers] {
+# Move the worker's extrinsic output registers, with the logic that only they read, to the
+# logic that computes them. The placer put worker 0's in worker 1's alpha channel on a leaf
+# that arrived 0.7 ns after the earliest sink (pass 22, clock skew 0.694 ns at slow). The
+# same move for the backward metric copies and beta_last (passes 25a to 25d) crowded the
+# loops' bins in the symbol channels to 96-103% cell area, and global route then took one
+# 260 um loop net to 584 fF.
+set output_flops {}
+foreach flop [registers_matching $output_registers] {
   if {![dict exists $moved [$flop getName]]} {
-    lappend copy_flops $flop
+    lappend output_flops $flop
   }
 }
+
 # Each goes to the outside driver nearest the middle of the registers that its data comes
-# from. The middle of all outside drivers served badly, because the load, step and enable
-# controls count as much as the data there (pass 25 trial: a metric copy went to its load
-# control's driver, 870 um from the loop).
-set copy_cells 0
-foreach flop $copy_flops {
+# from, because the middle of all outside drivers gives the enable as much weight as the data.
+set output_cells 0
+foreach flop $output_flops {
   lassign [private_cone $flop] cells frontier
   lassign [input_cone $flop] sources
   if {[llength $frontier] == 0 || [llength $sources] == 0} continue
@@ -286,9 +284,86 @@ foreach flop $copy_flops {
     lassign [$driver getLocation] driver_x driver_y
     list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $driver
   }]] 0 1]
-  incr copy_cells [hold_beside [concat [list $flop] $cells] [list $nearest]]
+  incr output_cells [hold_beside [concat [list $flop] $cells] [list $nearest]]
 }
-puts "gpl: [llength $copy_flops] copy and output registers held with $copy_cells cells beside the logic that feeds them"
+puts "gpl: [llength $output_flops] output registers held with $output_cells cells beside the logic that feeds them"
+
+# Find the logic between a register's output and the registers that it feeds, and those.
+proc output_cone {flop} {
+  set cells [dict create]
+  set sinks {}
+  set queue [list [[$flop findITerm Q] getNet]]
+  while {[llength $queue] > 0 && [dict size $cells] < 200} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set reader [$iterm getInst]
+      if {[[$reader getMaster] isSequential]} {
+        lappend sinks $reader
+        continue
+      }
+      if {[dict exists $cells [$reader getName]]} continue
+      dict set cells [$reader getName] $reader
+      foreach output [$reader getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [list [dict values $cells] [lsort -unique $sinks]]
+}
+
+# Return the cells of a cone that lie on a path to one of the given registers.
+proc cells_towards {cells targets} {
+  set inside [dict create]
+  foreach cell $cells {
+    dict set inside [$cell getName] $cell
+  }
+  set found [dict create]
+  set queue [lmap target $targets {[$target findITerm D] getNet}]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![dict exists $inside [$driver getName]] ||
+          [dict exists $found [$driver getName]]} continue
+      dict set found [$driver getName] $driver
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Move the backward recursion's start registers, with the load multiplexers that they feed,
+# to the loop's metric registers. The placer put them beside the saved-beta queue that feeds
+# them, 220 um and a macro row from the loop, so the loop's cycle crossed the row twice (pass
+# 25b: -2.631 ns after repair at global route, 313 fF on a load multiplexer). The queue has
+# the whole cycle to reach them. The copies' own multiplexers stay with the copies: taken to
+# the loop, a weak multiplexer drove the long wire to its copy at the end of the loop's cycle
+# (pass 25e: -1.429 ns, 289 fF on an o21ai_1).
+set start_cells 0
+set start_flops [registers_matching $start_registers]
+foreach flop $start_flops {
+  lassign [output_cone $flop] cells sinks
+  set targets {}
+  foreach sink $sinks {
+    if {[string match $start_targets [string map {\\ ""} [$sink getName]]]} {
+      lappend targets $sink
+    }
+  }
+  if {[llength $targets] == 0} continue
+  incr start_cells [hold_beside [concat [list $flop] [cells_towards $cells $targets]] $targets]
+}
+puts "gpl: [llength $start_flops] start registers held with their load multiplexers, $start_cells cells, beside the metric registers"
 
 # Release the pin-side cells to the legalizer.
 foreach inst $pinned {

@@ -87,19 +87,11 @@ proc antenna_nets {file} {
 
 # Repair antennas with diodes or jumpers and route again, until none is left or the rounds run
 # out. Each repair aims 20% under the limit, because the rerouted nets can break it again.
-# Rounds after the second take jumpers only: a diode that the router joins above the long
-# layer leaves that layer's ratio as it was (pass 22: net12937, Metal2 ratio 449 at the port
-# buffer output12937/A after three diodes).
 proc repair_antenna_rounds {base violations rounds} {
   set count [antenna_nets ${base}_0.rpt]
   puts "antennas: round 0, $count nets over the ratio"
   for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
-    if {$round <= 2} {
-      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    } elseif {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -jumper_only} message]} {
-      puts "antennas: no jumpers ($message), diodes again"
-      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     check_placement -verbose
     route_detail $violations
     set count [antenna_nets ${base}_$round.rpt]
@@ -163,11 +155,11 @@ proc hold_clock_tree {hold} {
 # new buffer is placed by its Steiner tree, which crosses the macro rows that the route has to
 # go round (pass 19, round 1: a buffer north of window bank 0 driving a load 170 um south of it
 # got 1,282 um of guides, and setup went from -2.017 to -6.242 ns).
-proc repair_steps {} {
-  global routed_setup_margin routed_hold_margin routed_slew_margin routed_cap_margin
+proc repair_steps {hold_margin} {
+  global routed_setup_margin routed_slew_margin routed_cap_margin
   repair_design -match_cell_footprint -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
   repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering -match_cell_footprint
-  repair_timing -hold -hold_margin $routed_hold_margin -allow_setup_violations -match_cell_footprint
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
 }
 
 # Legalize with a small vertical reach first, so that no cell jumps a macro row. Left free, the
@@ -242,16 +234,22 @@ proc repair_round {label base {route incremental}} {
   # Repair on the extracted wires. If the global route of a changed net misses one of its pins, the repair stops (RSZ-0074 on
   # the routed base of the 8.5 ns ECO, where cells had moved into the next gcell after their
   # nets were routed). It then starts again with the changed nets on placement estimates.
+  # A round that routes the block afresh repairs hold with a wider margin, because every
+  # net gets new wires (pass 22, ECO round 2: hold -0.048 ns at fast on window-bank write
+  # data repaired to +0.03 ns). The base's round keeps its guides and its margin: a margin of
+  # 0.1 ns there took 129 hold buffers into the pin channels, the legalizer moved them out of
+  # reach, and the incremental global route ended congested (pass 26, GRT-0116).
+  set hold [expr {$route eq "incremental" ? $::hold_margin : $::routed_hold_margin}]
   if {$route ne "incremental"} {
-    repair_steps
-  } elseif {[catch {repair_steps} message]} {
+    repair_steps $hold
+  } elseif {[catch {repair_steps $hold} message]} {
     puts "$label: $message"
     puts "$label: the changed nets are timed on placement estimates from here"
     estimate_parasitics -placement
     foreach corner $::corners {
       read_spef -corner $corner $base.before.$corner.spef
     }
-    repair_steps
+    repair_steps $hold
   }
 
   # Legalize the new and resized cells around the locked ones. Buffers that the repair

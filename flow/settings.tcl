@@ -106,7 +106,9 @@ set sram_strap5_pitch 15.0
 set place_density_margin 0.08
 set handoff_registers {g_worker*alpha_relative*_reg* alpha_saved*_reg* g_worker*beta_hold*_reg*}
 set handoff_spread 12
-set copy_registers {g_worker*.u_worker.beta\\[* g_worker*.u_worker.beta_last* extrinsic*_reg*}
+set output_registers {extrinsic*_reg*}
+set start_registers {g_worker*.u_worker.beta_start*}
+set start_targets {*u_bwd_acs.loop_metric*}
 set port_buffer_cell sg13g2_buf_4
 set tie_fanout 8
 set tie_reach 40.0
@@ -121,11 +123,11 @@ set hold_margin 0.03
 set routed_setup_margin 0.05
 set routed_repair_rounds 1
 
-# Repair on routed wires also aims under the hold, slew and capacitance limits, because the
+# Repair on routed wires also aims under the slew and capacitance limits, because the
 # detailed route that follows changes the wires of nets that the repair never touched (pass 22:
-# 10 slew and 16 capacitance pins over after the base's round, none before it; ECO round 2:
-# hold -0.048 ns at fast on window-bank write data repaired to +0.03 ns).
-set routed_hold_margin 0.1
+# 10 slew and 16 capacitance pins over after the base's round). ECO rounds, which route the
+# block afresh, repair hold with a wider margin.
+set routed_hold_margin 0.08
 set routed_slew_margin 20
 set routed_cap_margin 20
 
