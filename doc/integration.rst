@@ -206,8 +206,9 @@ own trees against the block's insertion at each corner, or the ``sym_`` and
 ``out_`` budgets will not hold. Take the figures from the table below. They
 come from ``checks/clock_tree.tcl`` on the final database of each revision
 (``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
-``MODE=func``, one run for each ``CORNER``). The figures are those of routed
-pass 22 and of its ECO, neither of which is signed off.
+``MODE=func``, one run for each ``CORNER``). The base figures are those of
+routed pass 27 and the ECO figures those of the ECO on pass 22, the last ECO
+that was carried to its views. Neither revision is signed off.
 
 .. list-table:: dec_clk insertion delay, functional mode
    :header-rows: 1
@@ -219,18 +220,18 @@ pass 22 and of its ECO, neither of which is signed off.
      - ECO, shortest (ns)
      - ECO, longest (ns)
    * - slow
-     - 2.196
-     - 2.890
+     - 2.173
+     - 2.674
      - 2.185
      - 2.834
    * - typical
-     - 1.439
-     - 2.064
+     - 1.431
+     - 1.869
      - 1.430
      - 2.020
    * - fast
-     - 1.021
-     - 1.576
+     - 1.015
+     - 1.391
      - 1.015
      - 1.541
 
@@ -249,7 +250,7 @@ Power
 
 The supply pins are VDD and VSS, as vertical TopMetal1 straps 4.0 um wide at
 a pitch of 75.6 um for each net over the full height of the block, 29 for
-VDD and 28 for VSS in routed pass 22. Each SRAM's VDDARRAY is
+VDD and 28 for VSS in routed pass 27. Each SRAM's VDDARRAY is
 joined to VDD inside the block.
 
 You must feed the straps from horizontal TopMetal2 straps of both nets at a
@@ -276,22 +277,22 @@ must keep the sum within the chip's own rail budget.
      - ECO revision
    * - Static drop, VDD
      - 3%
-     - 0.09% (1.1 mV), pass 22
+     - 0.13% (1.6 mV), pass 27
      - 0.09% (1.1 mV), ECO on pass 22
    * - Static drop, VSS
      - 3%
-     - 1.13% (13.6 mV), pass 22
+     - 0.81% (9.7 mV), pass 27
      - 1.21% (14.5 mV), ECO on pass 22
    * - Power on the workload, typical corner
      - none
-     - 114.6 mW at 8.8 ns, pass 22
+     - 113.5 mW at 8.8 ns, pass 27
      - 119.0 mW at 8.5 ns, ECO on pass 22
 
 These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
-``signoff/sctcm_dec_eco.toml`` on the final databases of pass 22 and of its
-ECO, with the activity of the testbench's sustained
-workload run. The largest VSS drop in pass 22 lies at a buffer (``wire13373``)
-at x = 696 um, y = 1,001 um, in worker 0's half west of the extrinsic banks. The base is not
+``signoff/sctcm_dec_eco.toml`` on the final databases of pass 27 and of the
+ECO on pass 22, with the activity of the testbench's sustained workload run.
+The largest VSS drop in pass 27 lies at a buffer (``wire13357``) at
+x = 696 um, y = 1,001 um, in worker 0's half west of the extrinsic banks. The base is not
 signed off, so take these as the figures of the current layout, not of a
 released one.
 
@@ -358,36 +359,37 @@ for tape-out while any of its lines is open.
      - Base, 8.8 ns
      - ECO, 8.5 ns
    * - ``signoff run`` result
-     - not signed off: pass 22, SIGNOFF OPEN with the pending list
+     - not signed off: pass 27, SIGNOFF OPEN with the pending list
      - not signed off: two ECO rounds on pass 22, SIGNOFF OPEN with the
        pending list (``runs/eco-pass22.rst``)
    * - Setup and hold, every mode and corner
-     - open: pass 22 setup -0.791 ns (31 endpoints), hold met (+0.003 ns
-       at fast); at 8.5 ns the same database has -1.091 ns (129 endpoints)
+     - open: pass 27 setup -0.583 ns (57 endpoints), hold -0.050 ns at
+       fast (4 endpoints); at 8.5 ns the same database has -0.883 ns
+       (157 endpoints)
      - open: setup -0.958 ns (39 endpoints), hold -0.048 ns at fast
        (18 endpoints)
    * - Slew, capacitance and fanout
-     - open: pass 22, 10 slew and 16 capacitance pins at slow
+     - open: pass 27, 1 slew and 1 capacitance pin at slow
      - open: 23 slew and 28 capacitance pins at slow
    * - Antennas
-     - open: 1 net on pass 22
+     - clean on pass 27
      - clean
    * - DRC and LVS
-     - clean on pass 22
+     - clean on pass 27
      - clean
    * - Static drop
-     - 0.09% VDD, 1.13% VSS on pass 22
+     - 0.13% VDD, 0.81% VSS on pass 27
      - 0.09% VDD, 1.21% VSS at 8.5 ns (119.0 mW)
    * - Equivalence with the frozen RTL
-     - ``equiv`` and ``rtl`` pass on pass 22
+     - ``equiv`` and ``rtl`` pass on pass 27
      - ``equiv`` against the base netlist and ``rtl`` pass
    * - Clock insertion and skew (``checks/clock_tree.tcl``)
-     - open on pass 22: skew 0.694 ns at slow (insertion 2.196 to 2.890 ns)
+     - passes on pass 27: skew 0.502 ns at slow (insertion 2.173 to 2.674 ns)
      - open: skew 0.649 ns at slow (insertion 2.185 to 2.834 ns)
    * - ECO budget of 3% of instances
      - not applicable
      - 1.14%, ``checks/eco_budget.tcl`` passes
    * - View read-back (``checks/views_readback.tcl``)
-     - passes on pass 22 (201 pins on their edges, three Liberty corners each
+     - passes on pass 27 (201 pins on their edges, three Liberty corners each
        written in a session of its own)
      - passes on the ECO of pass 22 (``make eco-views``)

@@ -846,10 +846,16 @@ the data flow, before or just after global placement:
   with their whole input cone at the median of their source registers, north
   of window bank 0. The first subtraction of that cone is shared with the
   window bank's write data, and left to the placer it sat in the alpha
-  channel with the rest of the cone north of the bank.
-
-The write data then crosses the bank once, between the subtraction and the
-write registers at the macro's pins, in a cycle of its own.
+  channel with the rest of the cone north of the bank. The write data now
+  crosses the bank once, between the subtraction and the write registers at
+  the macro's pins, in a cycle of its own;
+* each backward recursion's start registers (``beta_start``) with the load
+  multiplexers that they feed, beside the loop's metric registers in the
+  symbol channel. Left to the placer they sat across the macro row with the
+  saved-beta queue, and the loop's cycle crossed the row twice;
+* the workers' ``extrinsic`` output registers, with the logic that only they
+  read, beside the logic that computes them, so that each stays on its own
+  worker's clock taps.
 
 Pins
 ----

@@ -327,13 +327,94 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - not run
      - not run
      - 59%
+   * - 25a
+     - metric copies, ``beta_last`` and ``extrinsic`` moved with their private logic to the middle of its outside drivers
+     - global route
+     - 41,192
+     - not kept
+     - not kept
+     - 0
+     - -3.41 / -237; -1.62 / -15.2 after repair
+     - 59%
+   * - 25b
+     - 25a, each at the outside driver nearest its data's source registers
+     - global route
+     - 41,192
+     - -0.076 / -0.08
+     - +0.024
+     - 0
+     - -2.79 / -126; -2.63 / -36.0 after repair
+     - 59%
+   * - 25c
+     - 25b, and the start registers with their whole output cone at the loop
+     - global route
+     - 41,192
+     - -0.018 / -0.02
+     - +0.024
+     - 0
+     - -2.39 / -157; -5.73 / -185 after repair
+     - 59%
+   * - 25d
+     - 25b for ``beta_last`` and ``extrinsic`` only
+     - global route
+     - 41,192
+     - -0.038 / -0.06
+     - +0.024
+     - 0
+     - -2.28 / -148; -1.59 / -15.7 after repair
+     - 59%
+   * - 25e
+     - ``extrinsic`` as in 25b, start registers with their output cone at the loop's metric registers
+     - global route
+     - 41,192
+     - -0.033 / -0.04
+     - +0.024
+     - 0
+     - -4.54 / -173; -1.43 / -8.4 after repair
+     - 59%
+   * - 25f
+     - 25e with the copies' multiplexers left with the copies (``6e6554d``)
+     - global route
+     - 41,192
+     - +0.094 / 0
+     - +0.024
+     - 0
+     - -3.22 / -174; -0.66 / -4.1 after repair
+     - 59%
+   * - 25g
+     - 25f, and ``beta_last`` moved as in 25b
+     - global route
+     - 41,192
+     - +0.084 / 0
+     - +0.024
+     - 0
+     - -2.56 / -143; -1.06 / -6.6 after repair
+     - 59%
+   * - pass 26
+     - pass 22's databases to global route, routed round with slew and capacitance margins (``make -o build/flow/8_1_route.odb eco``)
+     - routed round, ECO round 1 (stopped)
+     - 41,192
+     - as pass 22
+     - +0.024
+     - 0
+     - as pass 22; routed -1.226 / -25.9, after the round -0.948 / -9.9, 0 router markers
+     - 59%
+   * - pass 27
+     - 25f (``6e6554d``) to GDS and views by make in a scratch checkout
+     - GDS, views and sign-off; ECO rounds
+     - 41,192
+     - +0.094 / 0
+     - +0.024
+     - 0
+     - -3.22 / -174; -0.66 / -4.1 after repair; routed -1.110 / -41.3, after the round -0.583 / -8.1, 0 router markers
+     - 59%
 
 Records: the first placement (run 1) in ``first-placement.rst``, the global
 routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
 the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
 in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, passes 7 to
-11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 22 in ``placement-crossings.rst``, pass 22's ECO in ``eco-pass22.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
+11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 22 in ``placement-crossings.rst``, passes 25a to 27 in ``backward-loop.rst``, pass 22's ECO in ``eco-pass22.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
 ``eco-pass15.rst`` and ``eco-pass20.rst``, the
 register names that the ``rtl`` comparison paired wrongly in
 ``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in

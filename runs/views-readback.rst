@@ -117,3 +117,16 @@ ECO::
   views_readback: fast sctcm_dec_fast_1p32V_m40C: clock pin dec_clk, tree path rise min 0.91522, max 1.36201 ns
   views_readback: 201 of 201 LEF signal pins have a GDS label on their layer within their shape
   views_readback: PASS
+
+Pass 27
+-------
+
+``make views`` in pass 27's checkout (``backward-loop.rst``) wrote the base
+views again, and the read-back passed. The ECO's views of pass 27 were not
+built::
+
+  views_readback: slow sctcm_dec_slow_1p08V_125C: clock pin dec_clk, tree path rise min 1.99494, max 2.52050 ns
+  views_readback: typical sctcm_dec_typ_1p20V_25C: clock pin dec_clk, tree path rise min 1.29569, max 1.71232 ns
+  views_readback: fast sctcm_dec_fast_1p32V_m40C: clock pin dec_clk, tree path rise min 0.91532, max 1.23060 ns
+  views_readback: 201 of 201 LEF signal pins have a GDS label on their layer within their shape
+  views_readback: PASS

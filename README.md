@@ -8,68 +8,68 @@ edge, a 32-bit decoded output on the east edge and an AHB-Lite register slave
 on the north edge. The base revision is timed at 8.8 ns, and a timing ECO on
 its routed database is to reach 8.5 ns.
 
-![Routed layout of pass 22](runs/img/final_pass22.png)
+![Routed layout of pass 27](runs/img/final_pass27.png)
 
-The block is **not signed off**, and neither revision has passed. Pass 22 is
-`make signoff` run in a clean checkout of commit `259e166`: synthesis to GDS
-and views, with worker 0's hand-off logic placed by script north of window
-bank 0 (`runs/placement-crossings.rst`), buffered ports including `scan_out`,
-and one repair round on the routed wires. It routes with no global-route
-overflow and no router markers. Its sign-off run passes DRC, LVS, static drop,
-equivalence with the frozen RTL (`equiv` and `rtl`), gate-level simulation,
-bench, coverage, mutants and parasitics, and meets hold at every corner. Setup
-misses by 0.791 ns at the slow corner on 31 endpoints, in the backward
-recursions, whose loop logic the placer spreads along the symbol channels.
-That miss, 10 slew and 16 capacitance pins, clock-pin slew on 6 pins, one
-antenna net and a clock skew of 0.694 ns (four of worker 0's `extrinsic`
-registers placed across two window banks from their leaf) stay open in
-`signoff/pending` with their causes. The ECO stage ran two rounds on pass 22
-at 8.5 ns (`runs/eco-pass22.rst`): within 1.14% of the cells, with 0 router
-markers, setup went from -1.091 to -0.959 ns and the failing endpoints from
-129 to 40, but hold at the fast corner now misses by 0.048 ns, so the ECO
-revision is not signed off either. Both revisions' views are built and read
-back (`runs/views-readback.rst`). The RTL is frozen at commit `8e4bf72`
+The block is **not signed off**, and neither revision has passed. Pass 27 is
+the committed flow of `6e6554d` run by make in a scratch checkout from
+synthesis to GDS and views (7 threads to global route, 8 after): the backward
+recursions' start registers and load multiplexers are placed at their loops,
+and the `extrinsic` output registers beside the logic that computes them
+(`runs/backward-loop.rst`). It routes with no global-route overflow and no
+router markers. Its sign-off run passes DRC, LVS, antennas, clock-pin slew,
+static drop, equivalence with the frozen RTL (`equiv` and `rtl`), gate-level
+simulation, bench, coverage, mutants and parasitics, and the project's own
+checks all pass, the clock skew included (0.502 ns at slow). Setup misses by
+0.583 ns at the slow corner on 57 endpoints, in the backward recursions and
+their paths to `beta_last` across the macro row, hold misses by 0.050 ns at
+fast on four window-bank write-data pins, and one slew and one capacitance
+pin are over. These stay open in `signoff/pending` with their causes. The
+last ECO with a sign-off run is pass 22's (`runs/eco-pass22.rst`): two rounds
+at 8.5 ns within 1.14% of the cells took setup from -1.091 to -0.959 ns, and
+hold at fast ended at -0.048 ns, so the ECO revision is not signed off
+either. Both revisions' views of pass 22 were built and read back
+(`runs/views-readback.rst`). The RTL is frozen at commit `8e4bf72`
 (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
-Pass 22 figures come from `signoff run signoff/sctcm_dec.toml --record` on its
+Pass 27 figures come from `signoff run signoff/sctcm_dec.toml --record` on its
 final database (recorded in `runs/signoff.csv`), from `checks/run_all.sh` and
-from the flow's logs, on the RTL of `8e4bf72` and the flow of `259e166`. How
-`make signoff` was run, and how its ECO stage was run again after two fixes
-to the ECO rounds, is stated in `runs/eco-pass22.rst`.
+from the flow's logs, on the RTL of `8e4bf72` and the flow of `6e6554d`. The
+ECO figures are pass 22's (flow of `259e166`, ECO rounds of `3f65fe8`), as
+`runs/eco-pass22.rst` states.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame period, two workers | at most 9,600 cycles | 8,913 cycles | bench `workload`, pass 22 sign-off |
+| Frame period, two workers | at most 9,600 cycles | 8,913 cycles | bench `workload`, pass 27 sign-off |
 | Frame period, one worker | at most 19,200 cycles | 17,105 cycles | `tb/run_workers1.sh` |
 | Bit-exact with the model | every decoded bit | 9 frames x 4 variants exact | bench and `tb/run_workers1.sh` |
-| Line and branch coverage | 90% | 99.38% and 98.60% | pass 22 sign-off |
-| Mutants caught | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85%) | pass 22 sign-off (`runs/verification.rst`) |
-| Cells after synthesis | about 31,000 planned | 41,178 | pass 22 sign-off |
-| SRAM macros | 14 | 14 | pass 22 |
-| Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | pass 22 sign-off |
-| Starting utilization | 52% | 51.96% (59% after placement) | pass 22 floorplan and placement |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | pass 22 sign-off |
-| Setup at 8.8 ns, slow corner | no negative slack | -0.791 ns (31 endpoints, TNS -6.1 ns) | pass 22 sign-off |
-| Hold, every corner | no negative slack | +0.003 ns (fast) | pass 22 sign-off |
-| Setup at 8.5 ns on the base | for the ECO | -1.091 ns (129 endpoints, TNS -26.1 ns), extracted | pass 22, `make eco` base row |
-| Clock insertion, slow corner | at most 3.0 ns | 2.196 to 2.890 ns | pass 22, `checks/clock_tree.tcl` |
-| Clock skew, slow corner | at most 0.6 ns | 0.694 ns (flip-flop and SRAM pins) | pass 22, `checks/clock_tree.tcl` |
-| Clock-pin slew, typical | at most 150 ps | 232 ps on 6 of 7,295 pins | pass 22 sign-off |
-| Static IR drop | at most 3% per rail | 0.09% VDD, 1.13% VSS | pass 22 sign-off |
-| Power (workload, typical) | none | 114.6 mW | pass 22 sign-off |
-| DRC and LVS | clean | clean | pass 22 sign-off |
-| Antenna | clean | 1 net over | pass 22 sign-off |
-| `rtl` and `equiv` comparison | pass | pass | pass 22 sign-off |
+| Line and branch coverage | 90% | 99.38% and 98.60% | pass 27 sign-off |
+| Mutants caught | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85%) | pass 27 sign-off (`runs/verification.rst`) |
+| Cells after synthesis | about 31,000 planned | 41,178 | pass 27 sign-off |
+| SRAM macros | 14 | 14 | pass 27 |
+| Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | pass 27 sign-off |
+| Starting utilization | 52% | 51.96% (59% after placement) | pass 27 floorplan and placement |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | pass 27 sign-off |
+| Setup at 8.8 ns, slow corner | no negative slack | -0.583 ns (57 endpoints, TNS -8.1 ns) | pass 27 sign-off |
+| Hold, every corner | no negative slack | -0.050 ns at fast, -0.035 ns at typical (4 endpoints, window-bank write data) | pass 27 sign-off |
+| Setup at 8.5 ns on the base | for the ECO | -0.883 ns (157 endpoints, TNS -39.1 ns), extracted | pass 27, `make eco` base row |
+| Clock insertion, slow corner | at most 3.0 ns | 2.173 to 2.674 ns | pass 27, `checks/clock_tree.tcl` |
+| Clock skew, slow corner | at most 0.6 ns | 0.502 ns (flip-flop and SRAM pins) | pass 27, `checks/clock_tree.tcl` |
+| Clock-pin slew, typical | at most 150 ps | no pin over | pass 27 sign-off |
+| Slew and capacitance | within the limits | 1 slew pin (0.641 against 0.595 ns) and 1 capacitance pin (301.5 against 300 fF) over at slow | pass 27 sign-off |
+| Static IR drop | at most 3% per rail | 0.13% VDD, 0.81% VSS | pass 27 sign-off |
+| Power (workload, typical) | none | 113.5 mW | pass 27 sign-off |
+| DRC and LVS | clean | clean | pass 27 sign-off |
+| Antenna | clean | clean | pass 27 sign-off |
+| `rtl` and `equiv` comparison | pass | pass | pass 27 sign-off |
 | ECO at 8.5 ns | signs off within 3% of instances | two rounds on pass 22: setup -0.958 ns (39 endpoints, TNS -7.2 ns; base -1.091 ns), hold -0.048 ns at fast (18 endpoints), 1.14% of cells (budget check passes), antenna clean, SIGNOFF OPEN with the pending list | `runs/eco-pass22.rst`, ECO sign-off |
 
-`checks/run_all.sh` on pass 22 passes six of the project's ten checks: the
+`checks/run_all.sh` on pass 27 passes all ten of the project's checks: the
 four-state reset simulation on the RTL, the synthesized and the final netlist,
-the scan shift through all eight chains, and the clock tree at the fast
-corner in both modes. The clock tree fails at the slow and typical corners in
-both modes on skew (0.694 and 0.625 ns against 0.6 ns), from four late
-`extrinsic` registers. On the ECO's netlist and database eight pass, and the clock tree fails at the
+the scan shift through all eight chains, and the clock tree at every corner in
+both modes (skew 0.502, 0.437 and 0.376 ns at slow, typical and fast). On pass
+22's ECO netlist and database eight passed, and the clock tree failed at the
 slow corner in both modes (skew 0.649 ns).
 
 The five mutants that survive at `8e4bf72` besides the one proved equivalent
