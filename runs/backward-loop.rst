@@ -216,3 +216,26 @@ parasitics, its legalization fell back to the free legalizer (DPL-0036 at the
 200 um and 400 um reach), and the detailed route afterwards changed the
 wires. Which of the two moved these paths was not traced. What was not run: ``make signoff`` in a clean checkout
 of ``6e6554d``, and the ECO's sign-off on pass 27.
+
+ECO on pass 27
+--------------
+
+``make eco`` in pass 27's checkout timed the routed base at 8.5 ns and ran
+one round (``build/eco/rounds.txt``)::
+
+    round    period  setup_ns     tns_ns failing  hold_slow  hold_fast  touched    total percent
+    base       8.50    -0.883      -39.1     157      0.011     -0.050        0        0    0.00
+    round1     8.50    -1.795      -65.9     175      0.009     -0.122      593      593    1.11
+
+The round's repair expected -0.270 ns on its parasitics (extracted wires for
+the nets it left alone, placement estimates for the 593 cells' nets it
+changed), and hold +0.080 ns. Routed again from a fresh global route, worker
+1's loop paths into its metric copies came to -1.795 ns, and hold at fast
+fell to -0.122 ns. The round gained nothing, so ``flow/eco.tcl`` ran no
+second one, and ``checks/eco_budget.tcl`` passed at 1.11%. The ECO's
+sign-off was not run on pass 27. A round that routes every net again moves
+nets that it never repaired, by more than the margins that the repair can
+leave (pass 22 round 1: -1.091 to -1.137 ns; pass 26 round 1: hold -0.149 ns).
+The rounds need the base's incremental route, which stops on a routed
+database when the global router and the resizer disagree on a pin's gcell
+(``eco-pass22.rst``).

@@ -1,18 +1,18 @@
 name,figure,value
 sctcm_dec,bench_frame_cycles,8913
-sctcm_dec,cell_area_um2,918224
+sctcm_dec,cell_area_um2,918418
 sctcm_dec,core_area_um2,3.08218e+06
 sctcm_dec,die_area_um2,3.16037e+06
 sctcm_dec,excepted_endpoints,230
 sctcm_dec,exceptions,26
-sctcm_dec,hold_slack_ns,0.002548
+sctcm_dec,hold_slack_ns,-0.049559
 sctcm_dec,max_delays_ns,68.8
 sctcm_dec,period_ns,8.8
-sctcm_dec,power_mw,114.646
-sctcm_dec,setup_slack_ns,-0.791247
+sctcm_dec,power_mw,113.54
+sctcm_dec,setup_slack_ns,-0.583218
 sctcm_dec,synth_cells,41178
 sctcm_dec,timed_endpoints,31443
-sctcm_dec,wire_length_um,3.97249e+06
+sctcm_dec,wire_length_um,3.98933e+06
 sctcm_dec_eco,bench_frame_cycles,8913
 sctcm_dec_eco,cell_area_um2,922709
 sctcm_dec_eco,core_area_um2,3.08218e+06

@@ -27,7 +27,9 @@ pin are over. These stay open in `signoff/pending` with their causes. The
 last ECO with a sign-off run is pass 22's (`runs/eco-pass22.rst`): two rounds
 at 8.5 ns within 1.14% of the cells took setup from -1.091 to -0.959 ns, and
 hold at fast ended at -0.048 ns, so the ECO revision is not signed off
-either. Both revisions' views of pass 22 were built and read back
+either. One ECO round on pass 27 made both worse (setup -0.883 to -1.795 ns,
+hold -0.050 to -0.122 ns), because the rounds route every net again and move
+nets that the repair never touched. Both revisions' views of pass 22 were built and read back
 (`runs/views-readback.rst`). The RTL is frozen at commit `8e4bf72`
 (`runs/rtl-freeze.rst`).
 
@@ -63,7 +65,7 @@ ECO figures are pass 22's (flow of `259e166`, ECO rounds of `3f65fe8`), as
 | DRC and LVS | clean | clean | pass 27 sign-off |
 | Antenna | clean | clean | pass 27 sign-off |
 | `rtl` and `equiv` comparison | pass | pass | pass 27 sign-off |
-| ECO at 8.5 ns | signs off within 3% of instances | two rounds on pass 22: setup -0.958 ns (39 endpoints, TNS -7.2 ns; base -1.091 ns), hold -0.048 ns at fast (18 endpoints), 1.14% of cells (budget check passes), antenna clean, SIGNOFF OPEN with the pending list | `runs/eco-pass22.rst`, ECO sign-off |
+| ECO at 8.5 ns | signs off within 3% of instances | two rounds on pass 22: setup -0.958 ns (39 endpoints, TNS -7.2 ns; base -1.091 ns), hold -0.048 ns at fast (18 endpoints), 1.14% of cells (budget check passes), antenna clean, SIGNOFF OPEN with the pending list | `runs/eco-pass22.rst`, ECO sign-off; on pass 27 one round made setup and hold worse (`runs/backward-loop.rst`) |
 
 `checks/run_all.sh` on pass 27 passes all ten of the project's checks: the
 four-state reset simulation on the RTL, the synthesized and the final netlist,
