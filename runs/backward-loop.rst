@@ -239,3 +239,19 @@ leave (pass 22 round 1: -1.091 to -1.137 ns; pass 26 round 1: hold -0.149 ns).
 The rounds need the base's incremental route, which stops on a routed
 database when the global router and the resizer disagree on a pin's gcell
 (``eco-pass22.rst``).
+
+A second routed round on pass 27
+--------------------------------
+
+A second base round was run by hand on pass 27's routed database
+(``flow/round.tcl`` with the incremental route, 8 threads), to see whether it
+mends the hold misses. Its repair stopped once on RSZ-0074 (``_63089_/Y``)
+and went on with the changed nets on placement estimates, as the round
+provides::
+
+    extract drt_repair_2.before: setup -0.583 ns, TNS -8.1 ns, 57 endpoints, hold 0.011 slow -0.050 fast
+    extract drt_repair_2.after: setup -1.092 ns, TNS -7.6 ns, 39 endpoints, hold 0.067 slow 0.024 fast
+
+Hold was met and TNS fell, but the worst path lost 0.5 ns and one antenna net
+came back, on 114 changed cells, so ``routed_repair_rounds`` stays at one.
+This database is not the one signed off above.
