@@ -243,7 +243,7 @@ database when the global router and the resizer disagree on a pin's gcell
 A second routed round on pass 27
 --------------------------------
 
-A second base round was run by hand on pass 27's routed database
+A second base round was run outside make on pass 27's routed database
 (``flow/round.tcl`` with the incremental route, 8 threads), to see whether it
 mends the hold misses. Its repair stopped once on RSZ-0074 (``_63089_/Y``)
 and went on with the changed nets on placement estimates, as the round
