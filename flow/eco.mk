@@ -3,8 +3,8 @@
 ECO_OUT := build/eco
 ECO_VIEWS_OUT := build/eco_views
 ECO_PERIOD := 8.5
-# Each round routes the block again and takes about 40 minutes on 8 threads, so make signoff
-# runs one. More can be asked for on the command line (make eco ECO_ROUNDS=2).
+# Each round routes every signal net again in detail and takes about 35 minutes on 8 threads,
+# so make signoff runs one. More can be asked for on the command line (make eco ECO_ROUNDS=2).
 ECO_ROUNDS := 1
 ECO_BUDGET_STOP := 2.5
 

@@ -165,14 +165,34 @@ proc repair_steps {hold_margin} {
 # Legalize with a small vertical reach first, so that no cell jumps a macro row. Left free, the
 # legalizer moved cells that the repair had sized up from the full alpha channel to the rows
 # north of window bank 0, 170 um away but more than 1 mm by wire (pass 19, round 1 without new
-# buffers: -2.017 to -5.798 ns). A wider reach serves only if the first finds no room.
-proc legalize_near {} {
+# buffers: -2.017 to -5.798 ns). A sized-up cell that finds no room within the first reach
+# goes back to its former size, and the legalizer tries again. A wider reach serves only if
+# that finds no room either (pass 28's ECO: a flip-flop of worker 1's backward loop, sized up
+# in its full symbol channel, moved 272 um at the wider reach).
+proc legalize_near {before_cells} {
+  set block [ord::get_db_block]
   foreach reach {{200 20} {400 40}} {
-    if {![catch {detailed_placement -max_displacement $reach} message]} {
-      puts "legalize: within $reach um"
-      return
+    while {1} {
+      if {![catch {tee -variable log [list detailed_placement -max_displacement $reach]} message]} {
+        puts "legalize: within $reach um"
+        return
+      }
+      puts "legalize: no room within $reach um ($message)"
+
+      # Return the sized-up cells that found no room to their former size.
+      set restored 0
+      foreach {line name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $log] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![dict exists $before_cells $name]} continue
+        set former [lindex [dict get $before_cells $name] 0]
+        if {[[$inst getMaster] getName] ne $former} {
+          $inst swapMaster [[ord::get_db] findMaster $former]
+          puts "legalize: $name back to $former"
+          incr restored
+        }
+      }
+      if {$restored == 0} break
     }
-    puts "legalize: no room within $reach um ($message)"
   }
   detailed_placement
 }
@@ -265,7 +285,7 @@ proc repair_round {label base {route incremental}} {
       lappend held $inst
     }
   }
-  legalize_near
+  legalize_near $before_cells
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

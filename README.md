@@ -122,8 +122,9 @@ repair rounds on the extracted wires as `routed_repair_rounds` sets, one by
 default, each keeping the stored global route), `finish`, `gds` and `views`.
 `make eco` times a copy of the routed base at 8.5 ns and repairs it in
 rounds (one by default, `ECO_ROUNDS`), each in a session of its own that
-times the changed nets on placement estimates and routes the block again
-globally and in detail (`build/eco/`, round table `rounds.txt`), with the
+routes the changed nets globally on top of the stored guides, as the base's
+routed round does, and every signal net in detail (`build/eco/`, round table
+`rounds.txt`), with the
 budget check `checks/eco_budget.tcl`, and `make eco-views` writes the ECO's
 views. A stage reruns only when the content of its inputs changes. OpenROAD
 runs on 8 threads, and on 7 from global placement to global route. Global
