@@ -208,7 +208,7 @@ come from ``checks/clock_tree.tcl`` on the final database of each revision
 (``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
 ``MODE=func``, one run for each ``CORNER``). The base figures are those of
 pass 28, the last clean-checkout run, and the ECO figures those of pass 28's ECO
-(one round of ``005af4c`` on that base, ``runs/release-1.0.rst``).
+(one round of ``005af4c`` on that base, ``runs/pass-28.rst``).
 Neither revision is signed off.
 
 .. list-table:: dec_clk insertion delay, functional mode

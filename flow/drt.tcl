@@ -22,7 +22,11 @@ write_db $out/8_2_routed.odb
 set database $out/8_2_routed.odb
 set best_setup ""
 for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
-  set result [repair_round_outside "drt repair $round" $database $out/drt_repair_$round]
+  # A round whose session fails is dropped, and the routed database stands.
+  if {[catch {repair_round_outside "drt repair $round" $database $out/drt_repair_$round} result]} {
+    puts "drt: repair round $round failed ($result), dropped"
+    break
+  }
   set before [dict get [read_figures $out/drt_repair_$round.before.figures] setup_ns]
   if {$best_setup eq ""} {
     set best_setup $before
@@ -33,6 +37,10 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
   if {[dict get $result touched] == 0} break
   if {[dict get $result setup_ns] <= $best_setup} {
     puts [format "drt: round %d dropped, setup %.3f ns is no better than %.3f ns" $round [dict get $result setup_ns] $best_setup]
+    break
+  }
+  if {[dict get $result markers] > $markers} {
+    puts "drt: round $round dropped, [dict get $result markers] router markers against $markers"
     break
   }
   set best_setup [dict get $result setup_ns]

@@ -56,21 +56,26 @@ set previous $figures
 # A round routes the changed nets globally on top of the stored guides, as the base's routed
 # round does, and then every signal net in detail. A round that routed the whole block globally
 # moved nets that the repair never touched (pass 28: -0.742 to -1.140 ns at 8.5 ns, hold -0.036
-# to -0.109 ns at fast, where a round on the stored guides reached -0.682 ns with hold met). On a routed database the global router can put a pin that lies near a
-# gcell edge into the next gcell (pass 22: place9673/X at x = 547.48 um, its guides end at
-# 547.2 um), and the incremental update then stops (GRT-0703). Such a round is run again with a
-# global route of the whole block, and a round whose routes fail both ways is dropped.
+# to -0.109 ns at fast, where a round on the stored guides reached -0.682 ns with hold met).
+# On a routed database the global router can put a pin that lies near a gcell edge into the
+# next gcell (pass 22: place9673/X at x = 547.48 um, its guides end at 547.2 um), and the
+# incremental update then stops (GRT-0703). Such a round is run again with a global route of
+# the whole block, and so is a round that leaves router markers. A round whose routes fail
+# both ways is dropped.
 # Rounds that routed only the changed nets in detail, on the block written as DEF, left clock
 # nets open (pass 28: 9 nets), so every signal net is routed in detail again.
 set database $out/base.odb
 for {set round 1} {$round <= $round_limit} {incr round} {
   set figures ""
   foreach route {incremental full} {
-    if {![catch {repair_round_outside "eco round $round" $database $out/round_$round $reference $route} result]} {
+    if {[catch {repair_round_outside "eco round $round" $database $out/round_$round $reference $route} result]} {
+      puts "eco: round $round with the $route global route failed ($result)"
+    } elseif {[dict get $result markers] > 0} {
+      puts "eco: round $round with the $route global route left [dict get $result markers] router markers"
+    } else {
       set figures $result
       break
     }
-    puts "eco: round $round with the $route global route failed ($result)"
     file rename -force $out/round_$round.log $out/round_$round.$route.log
   }
   if {$figures eq ""} {

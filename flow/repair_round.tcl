@@ -298,8 +298,12 @@ proc repair_round {label base {route incremental}} {
   # global route of the whole block the wires and the stored guides go first: with the routed
   # wires in place the global router wrote no guides, and the detailed route followed the old
   # ones (pass 22, ECO round 1: 45 Metal5 shorts against the grid over symbol bank 4).
+  # Each global_route call sets the congestion switch again, so the end of the incremental
+  # route allows congestion too. Without it the update stopped on a few congested gcells after
+  # the legalizer had moved 390 cells (release run of c1c7574, GRT-0116), and the detailed route
+  # below takes such overflow as it does after the base's global route.
   if {$route eq "incremental"} {
-    global_route -end_incremental -congestion_report_file $base.congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $base.congestion.rpt
   }
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -445,7 +445,7 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - not reached
      - 59%
    * - pass 28
-     - ``11d0fc4`` by ``make signoff`` in a clean checkout (release run)
+     - ``11d0fc4`` by ``make signoff`` in a clean checkout (first release candidate)
      - GDS, views and sign-off; ECO rounds
      - 41,192
      - not read
@@ -468,7 +468,7 @@ routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
 the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
 in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, passes 7 to
-11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 22 in ``placement-crossings.rst``, passes 25a to 27 in ``backward-loop.rst``, runs 28a to 28d and the ECO rounds that keep the other wires in ``thread-count.rst``, pass 28 in ``release-1.0.rst``, pass 22's ECO in ``eco-pass22.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
+11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 22 in ``placement-crossings.rst``, passes 25a to 27 in ``backward-loop.rst``, runs 28a to 28d and the ECO rounds that keep the other wires in ``thread-count.rst``, pass 28 in ``pass-28.rst``, pass 22's ECO in ``eco-pass22.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
 ``eco-pass15.rst`` and ``eco-pass20.rst``, the
 register names that the ``rtl`` comparison paired wrongly in
 ``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in

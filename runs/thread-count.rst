@@ -14,7 +14,7 @@ ran the same flow files on 7 threads up to global route. Run 28b took run
 28a's synthesis, floorplan, scan and grid databases and ran global placement,
 placement, clock tree and global route on 7 threads. The flow then pinned those
 stages to 7 threads (``11d0fc4``), and pass 28, the release run of that
-commit (``make signoff`` in a clean checkout, ``release-1.0.rst``), repeated
+commit (``make signoff`` in a clean checkout, ``pass-28.rst``), repeated
 them. From ``route_slack.rpt``
 after the repair at global route:
 
@@ -94,7 +94,7 @@ route, and on pass 27 one round made setup and hold worse than the base
   every wire, routed the net and ended with 0 violations.
 
 An ECO round of ``11d0fc4`` (``route keep`` in ``flow/repair_round.tcl``,
-taken out again after pass 28 left clock nets open, ``release-1.0.rst``) timed
+taken out again after pass 28 left clock nets open, ``pass-28.rst``) timed
 the changed nets on placement estimates, repaired, removed the wires and guides of
 the nets that it changed (the clock tree's nets aside), let the global router
 route exactly the nets without a wire, and routed them in detail in a session

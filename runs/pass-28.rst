@@ -1,5 +1,5 @@
-Release run (pass 28)
-=====================
+Pass 28, the first release candidate
+====================================
 
 Pass 28 is ``make signoff`` in a clean checkout of ``11d0fc4``. It built the
 base revision from synthesis to GDS and views, then stopped in the ECO's
@@ -208,10 +208,76 @@ The ECO round keeps every clock cell and net of the base, but it routes the
 tree's wires again with the rest, and the latest sinks arrive 0.1 ns later
 than on the base. This stays in ``signoff/pending`` as ``eco_clock_tree``.
 
+ECO rounds on the stored guides
+-------------------------------
+
+The ECO round was then run as the base's routed round runs: the changed nets
+are routed globally on top of the stored guides and every signal net again
+in detail. Both trials below ran on pass 28's flow folder in a scratch
+checkout, the first through ``make eco`` with ``5c6f106``'s stage changed to
+the incremental route, the second as one ``flow/round.tcl`` session on the
+same ECO base. The incremental start failed on the first design repair, as in
+pass 22, and the round went on with the changed nets on placement
+estimates::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_57607_/Y' and net '_25318_'
+      at grid (363600, 248400): found route to 2 pins, expected 3
+    eco round 1: the changed nets are timed on placement estimates from here
+
+The incremental global route at the end of the repair then finished without
+fault. The repair resized 107 cells, swapped pins on 97, removed 4 buffers
+and added 32 hold buffers and 5 design-rule buffers. Its legalization found
+no room within 200 by 20 um for one flip-flop that the repair had sized up
+(``g_worker[1].u_worker.bwd_branch[55]_reg``, in worker 1's symbol channel)
+and moved it 272 um at the wider reach. ``legalize_near`` now returns such a
+cell to its former size and tries again, which placed every cell within the
+first reach in the second trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round at 8.5 ns
+     - Setup WNS / TNS (ns), endpoints
+     - Hold at fast (ns)
+     - Cells touched
+     - Antenna nets
+   * - ECO base
+     - -0.742 / -41.2, 161
+     - -0.036
+     - 0
+     - 1
+   * - whole-block global route (``005af4c``)
+     - -1.140 / -35.0, 101
+     - -0.109
+     - 634
+     - 0
+   * - stored guides
+     - -0.682 / -14.1, 75
+     - +0.020
+     - 166
+     - 0
+   * - stored guides, sized-up cell returned
+     - -0.588 / -14.1, 76
+     - +0.017
+     - 166
+     - 2
+
+The second trial also asked for load splitting (``-sequence
+unbuffer,sizeup,swap,clone,split`` in place of ``-skip_buffering``), and the
+repair made exactly the same moves: no load was split. Its two antenna nets
+are a port net with a new hold buffer (``scan_in[2]`` to ``hold17253/A``) and
+``net12934``, and four diode rounds left both over the ratio. The worst path
+after the rounds is worker 0's backward loop (``bwd_branch[127]`` to
+``beta[30]``), in which an ``sg13g2_nand4_1`` in the symbol channel at y = 1,206 um
+drives a load 270 um south of it (``_62187_/Y`` to ``_63272_/A``, 91 fF, 1.41
+ns). The repair has no larger cell for it, and neither trial was signed off.
+The ECO stage takes the stored guides and the return of sized-up cells from
+``c1c7574`` on.
+
 Release
 -------
 
-Release 1.0 was not named. The base revision comes from the clean-checkout
+Release 1.0 was not named on pass 28. The base revision came from the clean-checkout
 run, and the ECO revision from a second step on its flow folder with a
 changed ECO stage, and neither signs off.
 

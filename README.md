@@ -15,7 +15,7 @@ The block is **not signed off**, and neither revision has passed. Release
 be built again in a second step (below), and neither revision signs off.
 
 Pass 28 is `make signoff` in a clean checkout of `11d0fc4`
-(`runs/release-1.0.rst`). It built the base revision from synthesis to GDS
+(`runs/pass-28.rst`). It built the base revision from synthesis to GDS
 and views with no global-route overflow and no router markers, and the
 views read back. The sign-off run on its final database passes DRC, LVS,
 clock-pin slew, static drop, equivalence with the frozen RTL (`equiv` and
@@ -54,7 +54,7 @@ final database (`build/signoff` of the run, and the `--record` run that
 wrote `runs/signoff.csv`), from `checks/run_all.sh` and from the flow's logs,
 on the RTL of `8e4bf72` and the flow of `11d0fc4`. ECO figures are from
 `signoff run signoff/sctcm_dec_eco.toml --record` on pass 28's ECO
-(`runs/release-1.0.rst`), from `checks/run_all.sh` and from the ECO's round
+(`runs/pass-28.rst`), from `checks/run_all.sh` and from the ECO's round
 table.
 
 | Target | Limit | Base, pass 28 (8.8 ns) | ECO (8.5 ns) |
