@@ -102,7 +102,40 @@ proc repair_antenna_rounds {base violations rounds} {
 
 proc route_detail {report} {
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
+  set cleared [clear_congested_guides]
+  if {$cleared > 0} {
+    puts "route: congestion mark cleared on $cleared guides"
+  }
   detailed_route -droute_end_iter 40 -output_drc $report -verbose 1
+}
+
+# Clear the congestion mark of the stored guides. A routed round's global route can end over
+# the adjusted capacity in a few gcells, and the detailed route takes those guides, but once the
+# antenna repair had saved them again with the mark, the router refused them (DRT-0352, pass 30
+# run again with the fix of GRT-0116). A round that leaves more router markers is dropped.
+proc clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set marked {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend marked $guide
+      }
+    }
+    foreach guide $marked {
+      set layer [$guide getLayer]
+      set via [$guide getViaLayer]
+      set box [$guide getBox]
+      set jumper [$guide isJumper]
+      set term [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set copy [odb::dbGuide_create $net $layer $via $box 0]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $term
+      incr cleared
+    }
+  }
+  return $cleared
 }
 
 # Count the router's markers in its last report.
