@@ -188,10 +188,16 @@ proc hold_clock_tree {hold} {
 # new buffer is placed by its Steiner tree, which crosses the macro rows that the route has to
 # go round (pass 19, round 1: a buffer north of window bank 0 driving a load 170 um south of it
 # got 1,282 um of guides, and setup went from -2.017 to -6.242 ns).
-proc repair_steps {hold_margin} {
+# On placement estimates no buffer is removed either. The estimate of the merged net crosses
+# the macro row that its route goes round (pass 31's ECO: with place9697 removed, an nand4_1
+# of worker 0's backward loop drove a mux 230 um south of it, 136 fF, 2.0 ns, and the round
+# went from -0.863 to -1.227 ns).
+proc repair_steps {hold_margin estimates} {
   global routed_setup_margin routed_slew_margin routed_cap_margin
+  set removal [expr {$estimates ? "-skip_buffer_removal" : ""}]
   repair_design -match_cell_footprint -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-  repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering -match_cell_footprint
+  repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering {*}$removal \
+    -match_cell_footprint
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
 }
 
@@ -296,15 +302,15 @@ proc repair_round {label base {route incremental}} {
   # congested (pass 26, GRT-0116).
   set hold [expr {$route eq "incremental" ? $::hold_margin : $::routed_hold_margin}]
   if {$route ne "incremental"} {
-    repair_steps $hold
-  } elseif {[catch {repair_steps $hold} message]} {
+    repair_steps $hold 1
+  } elseif {[catch {repair_steps $hold 0} message]} {
     puts "$label: $message"
     puts "$label: the changed nets are timed on placement estimates from here"
     estimate_parasitics -placement
     foreach corner $::corners {
       read_spef -corner $corner $base.before.$corner.spef
     }
-    repair_steps $hold
+    repair_steps $hold 1
   }
 
   # Legalize the new and resized cells around the locked ones. Buffers that the repair
