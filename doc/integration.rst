@@ -206,10 +206,9 @@ own trees against the block's insertion at each corner, or the ``sym_`` and
 ``out_`` budgets will not hold. Take the figures from the table below. They
 come from ``checks/clock_tree.tcl`` on the final database of each revision
 (``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
-``MODE=func``, one run for each ``CORNER``). The base figures are those of
-pass 28, the last clean-checkout run, and the ECO figures those of pass 28's ECO
-(one round of ``005af4c`` on that base, ``runs/pass-28.rst``).
-Neither revision is signed off.
+``MODE=func``, one run for each ``CORNER``). The figures are those of pass
+31, the run of release 1.0 (``runs/release-1.0.rst``). Neither revision is
+signed off.
 
 .. list-table:: dec_clk insertion delay, functional mode
    :header-rows: 1
@@ -221,20 +220,20 @@ Neither revision is signed off.
      - ECO, shortest (ns)
      - ECO, longest (ns)
    * - slow
-     - 2.160
-     - 2.747
-     - 2.179
-     - 2.853
+     - 2.165
+     - 2.676
+     - 2.168
+     - 2.668
    * - typical
-     - 1.427
-     - 1.931
+     - 1.428
+     - 1.869
      - 1.422
-     - 2.002
+     - 1.861
    * - fast
      - 1.011
-     - 1.448
+     - 1.392
      - 1.006
-     - 1.510
+     - 1.385
 
 Each Liberty view also carries the insertion to the port registers as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``dec_clk`` and
@@ -251,7 +250,7 @@ Power
 
 The supply pins are VDD and VSS, as vertical TopMetal1 straps 4.0 um wide at
 a pitch of 75.6 um for each net over the full height of the block, 29 for
-VDD and 28 for VSS in pass 28. Each SRAM's VDDARRAY is
+VDD and 28 for VSS in pass 31. Each SRAM's VDDARRAY is
 joined to VDD inside the block.
 
 You must feed the straps from horizontal TopMetal2 straps of both nets at a
@@ -278,20 +277,20 @@ must keep the sum within the chip's own rail budget.
      - ECO revision
    * - Static drop, VDD
      - 3%
-     - 0.14% (1.7 mV), pass 28
-     - 0.14% (1.6 mV), pass 28's ECO
+     - 0.14% (1.7 mV), pass 31
+     - 0.14% (1.7 mV), pass 31's ECO
    * - Static drop, VSS
      - 3%
-     - 0.82% (9.8 mV), pass 28
-     - 0.84% (10.0 mV), pass 28's ECO
+     - 0.86% (10.3 mV), pass 31
+     - 0.89% (10.6 mV), pass 31's ECO
    * - Power on the workload, typical corner
      - none
-     - 113.9 mW at 8.8 ns, pass 28
-     - 118.5 mW at 8.5 ns, pass 28's ECO
+     - 113.9 mW at 8.8 ns, pass 31
+     - 118.0 mW at 8.5 ns, pass 31's ECO
 
 These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
-``signoff/sctcm_dec_eco.toml`` on the final databases of pass 28 and of
-pass 28's ECO, with the activity of the testbench's sustained workload run.
+``signoff/sctcm_dec_eco.toml`` on the final databases of pass 31 and of
+pass 31's ECO, with the activity of the testbench's sustained workload run.
 The base is not signed off, so take these as the figures of the current
 layout, not of a released one.
 
@@ -358,38 +357,36 @@ for tape-out while any of its lines is open.
      - Base, 8.8 ns
      - ECO, 8.5 ns
    * - ``signoff run`` result
-     - not signed off: pass 28, SIGNOFF FAIL on one antenna net, slack
-       and electrical open
-     - not signed off: pass 28's ECO, SIGNOFF OPEN, slack and electrical
-       open
+     - not signed off: pass 31, SIGNOFF FAIL on a pending row that covered
+       nothing (antenna), slack and electrical open
+     - not signed off: pass 31's ECO, SIGNOFF FAIL on the record of pass
+       28's ECO, slack and electrical open
    * - Setup and hold, every mode and corner
-     - open: pass 28 setup -0.442 ns (62 endpoints), hold -0.036 ns at
-       fast (1 endpoint); at 8.5 ns the same database has -0.742 ns
-       (161 endpoints)
-     - open: setup -1.140 ns (100 endpoints), hold -0.108 ns at fast
-       (57 endpoints)
+     - open: setup -0.563 ns (53 endpoints), hold met; at 8.5 ns the same
+       database has -0.863 ns (168 endpoints)
+     - open: setup -1.227 ns (113 endpoints), hold met
    * - Slew, capacitance and fanout
-     - open: pass 28, 3 capacitance pins at slow
-     - open: 32 slew and 23 capacitance pins at slow
+     - open: 3 slew pins at slow
+     - open: 1 slew pin at slow (over by 0.3 ps)
    * - Antennas
-     - open: pass 28, 1 net (Metal2 ratio 443 against 200)
+     - clean
      - clean
    * - DRC and LVS
-     - clean on pass 28
+     - clean
      - clean
    * - Static drop
-     - 0.14% VDD, 0.82% VSS on pass 28
-     - 0.14% VDD, 0.84% VSS at 8.5 ns (118.5 mW)
+     - 0.14% VDD, 0.86% VSS
+     - 0.14% VDD, 0.89% VSS at 8.5 ns (118.0 mW)
    * - Equivalence with the frozen RTL
-     - ``equiv`` and ``rtl`` pass on pass 28
+     - ``equiv`` and ``rtl`` pass
      - ``equiv`` against the base netlist and ``rtl`` pass
    * - Clock insertion and skew (``checks/clock_tree.tcl``)
-     - passes on pass 28: skew 0.588 ns at slow (insertion 2.160 to 2.747 ns)
-     - open: skew 0.675 ns at slow (insertion 2.179 to 2.853 ns)
+     - passes: skew 0.511 ns at slow (insertion 2.165 to 2.676 ns)
+     - passes: skew 0.500 ns at slow (insertion 2.168 to 2.668 ns)
    * - ECO budget of 3% of instances
      - not applicable
-     - 1.19%, ``checks/eco_budget.tcl`` passes
+     - 0.31%, ``checks/eco_budget.tcl`` passes
    * - View read-back (``checks/views_readback.tcl``)
-     - passes on pass 28 (201 pins on their edges, three Liberty corners each
+     - passes on pass 31 (201 pins on their edges, three Liberty corners each
        written in a session of its own)
-     - passes on pass 28's ECO (``make eco-views``)
+     - passes on pass 31's ECO (``make eco-views``)

@@ -462,13 +462,31 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - 0
      - -0.49 / -5.9 after repair; routed -1.005 / -44.5, after the round -0.430 / -5.2, 0 router markers
      - 59%
+   * - pass 30
+     - ``c1c7574`` by ``make -j2 signoff`` in a clean checkout
+     - detailed route (stopped in the routed round, GRT-0116)
+     - 41,178
+     - not read
+     - +0.036
+     - 0
+     - -0.68 / -5.4 after repair; routed -1.308 / -43.0, 0 router markers; the round, run again with ``df90f78``, -0.782 / -13.8
+     - not read
+   * - pass 31
+     - ``12c9325``, then ``df90f78`` from detailed route, by ``make -j2 signoff`` in a clean checkout (release 1.0)
+     - GDS, views, ECO round and sign-off of both revisions
+     - 41,178
+     - not read
+     - +0.022
+     - 0
+     - -0.74 / -8.8 after repair; routed -1.359 / -57.6, after the round -0.563 / -10.1, 0 router markers, 0 antenna nets; ECO -0.863 to -1.227 / -29.0
+     - 60.5% at the end
 
 Records: the first placement (run 1) in ``first-placement.rst``, the global
 routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
 the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
 in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, passes 7 to
-11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 22 in ``placement-crossings.rst``, passes 25a to 27 in ``backward-loop.rst``, runs 28a to 28d and the ECO rounds that keep the other wires in ``thread-count.rst``, pass 28 in ``pass-28.rst``, pass 22's ECO in ``eco-pass22.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
+11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 22 in ``placement-crossings.rst``, passes 25a to 27 in ``backward-loop.rst``, runs 28a to 28d and the ECO rounds that keep the other wires in ``thread-count.rst``, pass 28 in ``pass-28.rst``, passes 30 and 31 (release 1.0) in ``release-1.0.rst``, pass 22's ECO in ``eco-pass22.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
 ``eco-pass15.rst`` and ``eco-pass20.rst``, the
 register names that the ``rtl`` comparison paired wrongly in
 ``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in

@@ -8,88 +8,82 @@ edge, a 32-bit decoded output on the east edge and an AHB-Lite register slave
 on the north edge. The base revision is timed at 8.8 ns, and a timing ECO on
 its routed database is to reach 8.5 ns.
 
-![Routed layout of pass 28](runs/img/final_pass28.png)
+![Routed layout of pass 31, release 1.0](runs/img/final_pass31.png)
 
-The block is **not signed off**, and neither revision has passed. Release
-1.0 is not named yet: the ECO revision of the last clean-checkout run had to
-be built again in a second step (below), and neither revision signs off.
+Release 1.0 is commit `df90f78`. Its run, pass 31, is `make -j2 signoff` in a
+clean checkout, and it built both revisions from synthesis to GDS and hand-off
+views, ran the sign-off command on each and the project's own checks on each
+database (`runs/release-1.0.rst`). The run was started on `12c9325`, whose
+routed round failed and was dropped, and was taken on in the same checkout
+from the detailed-route stage with `df90f78`, which changes only the routed
+round.
 
-Pass 28 is `make signoff` in a clean checkout of `11d0fc4`
-(`runs/pass-28.rst`). It built the base revision from synthesis to GDS
-and views with no global-route overflow and no router markers, and the
-views read back. The sign-off run on its final database passes DRC, LVS,
-clock-pin slew, static drop, equivalence with the frozen RTL (`equiv` and
-`rtl`), gate-level simulation, bench, coverage, mutants and parasitics. It
-fails the antenna check on one net and leaves slack and electrical open:
-setup misses by 0.442 ns at the slow corner on 62 endpoints, in the backward
-recursions and worker 0's hand-off, hold misses by 0.036 ns at fast on one
-endpoint, and three capacitance pins are over at slow. Each stays in
-`signoff/pending` with its cause. The backward loops are laid out as thin
-strips in the symbol channels, and the placement scatters so much between
-runs of the same commit that the routed setup slack moves by about 0.15 ns
-and the slack at global route by more than 1 ns (`runs/thread-count.rst`).
-Pass 29, the same commit's stages after global route on run 28b's placement,
-routed to -0.430 ns with hold met and no antenna net, and was not signed off.
+The block is **not signed off**: neither revision passes the sign-off
+command. What is open stays in `signoff/pending` with its figure and cause.
 
-The ECO revision is one round at 8.5 ns on pass 28's routed base, made by
-the ECO stage of `005af4c` in the same build with the base's databases kept
-as pass 28 wrote them. It touched 1.19% of the cells
-(`checks/eco_budget.tcl` passes) and took setup from -0.742 to -1.140 ns and
-TNS from -41.2 to -35.0 ns, with hold at fast from -0.036 to -0.109 ns,
-because the round routes every net again and moves nets that the repair
-never touched. A round that kept the other wires reached -0.663 ns with hold
-met, but left nine clock nets open, so it was taken out of the flow again.
-Its sign-off run gives SIGNOFF OPEN: 28 checks pass, DRC, LVS, antennas,
-`frozen`, `equiv` against the base netlist and `rtl` among them, and slack
-(setup -1.140 ns on 100 endpoints, hold -0.108 ns at fast on 57 endpoints)
-and electrical stay open. The project's clock check fails on it (skew 0.675
-ns at slow). Both revisions' views were built by make and read back.
+- Base setup at 8.8 ns: -0.563 ns at the slow corner on 53 endpoints (TNS
+  -10.1 ns), in worker 1's backward recursion. Each backward loop is laid out
+  as a thin strip in its symbol channel, so cells that have no larger size
+  (`o21ai_1`, `nand4_1`, `a22oi_1`) drive long wires, some across a macro
+  row, and the placement scatters between runs of the same commit
+  (`runs/thread-count.rst`). The best routed figure is -0.442 ns (pass 28).
+  Hold is met.
+- Base slew: 3 pins over at the slow corner (worst 2.636 ns against 2.507 ns).
+- ECO setup at 8.5 ns: the round went from -0.863 to -1.227 ns, while TNS
+  went from -41.2 to -29.0 ns and hold was met. Its repair ran on placement
+  estimates, after the global router could not follow one net (RSZ-0074),
+  and removed a buffer, so an `nand4_1` of worker 0's backward loop came to
+  drive a mux across the macro row (136 fF, 2.0 ns). `e046a80`, after the
+  release, removes no buffer on placement estimates. The best ECO figure is
+  -0.588 ns with hold met, one round on pass 28's base (`runs/pass-28.rst`).
+- ECO slew: 1 SRAM data pin over at the slow corner by 0.3 ps.
+- The release run's base verdict also failed on the pending row of pass 28's
+  antenna net, which found nothing to cover, and the ECO's on its record
+  check, because `runs/signoff.csv` held pass 28's ECO. The row is gone, and
+  the file was renewed from the release databases with `--record`.
 
 The RTL is frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
-Base figures are pass 28's, from `signoff run signoff/sctcm_dec.toml` on its
-final database (`build/signoff` of the run, and the `--record` run that
-wrote `runs/signoff.csv`), from `checks/run_all.sh` and from the flow's logs,
-on the RTL of `8e4bf72` and the flow of `11d0fc4`. ECO figures are from
-`signoff run signoff/sctcm_dec_eco.toml --record` on pass 28's ECO
-(`runs/pass-28.rst`), from `checks/run_all.sh` and from the ECO's round
-table.
+The figures are pass 31's, release 1.0 (`df90f78`): from `signoff run` on
+each revision's final database in the run's `make signoff` and in the
+`--record` runs that wrote `runs/signoff.csv`, from `checks/run_all.sh` and
+`flow/check_floorplan.tcl` in the same run, and from the flow's logs.
 
-| Target | Limit | Base, pass 28 (8.8 ns) | ECO (8.5 ns) |
+| Target | Limit | Base (8.8 ns) | ECO (8.5 ns) |
 |---|---|---|---|
 | Frame period, two workers | at most 9,600 cycles | 8,913 cycles (bench `workload`) | same RTL |
 | Frame period, one worker | at most 19,200 cycles | 17,105 cycles (`tb/run_workers1.sh`) | same RTL |
 | Bit-exact with the model | every decoded bit | 9 frames x 4 variants exact | same RTL |
 | Line and branch coverage | 90% | 99.38% and 98.60% | same RTL |
-| Mutants caught | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85%) (`runs/verification.rst`) | same RTL |
+| Mutants caught | 85% of all, 70% of control | 28 of 30 (93.3%), 16 of 20 (80%) (`runs/verification.rst`) | 28 of 30, 16 of 20 |
 | Cells after synthesis | about 31,000 planned | 41,178 | 41,178 |
 | SRAM macros | 14 | 14 | 14 |
 | Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | same |
-| Starting utilization | 52% | 51.96% (60.5% at the end) | same |
+| Starting utilization | 52% | 51.96% | same |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | same |
-| Setup, slow corner | no negative slack | -0.442 ns (62 endpoints, TNS -9.97 ns) | -1.140 ns (100 endpoints, TNS -34.9 ns) |
-| Hold, every corner | no negative slack | -0.036 ns at fast (1 endpoint) | -0.108 ns at fast (57 endpoints), -0.056 ns at typical |
-| Setup at 8.5 ns on the base | for the ECO | -0.742 ns (161 endpoints, TNS -41.2 ns), extracted | |
-| Clock insertion, slow corner | at most 3.0 ns | 2.160 to 2.747 ns (`checks/clock_tree.tcl`) | 2.179 to 2.853 ns |
-| Clock skew, slow corner | at most 0.6 ns | 0.588 ns (flip-flop and SRAM pins) | 0.675 ns, over the limit |
-| Clock-pin slew, typical | at most 150 ps | no pin over | no pin over |
-| Slew and capacitance | within the limits | 3 capacitance pins over at slow (worst 384 fF against 300 fF) | 32 slew pins (worst 3.86 against 2.51 ns) and 23 capacitance pins (worst 594 fF) over at slow |
-| Static IR drop | at most 3% per rail | 0.14% VDD, 0.82% VSS | 0.14% VDD, 0.84% VSS |
-| Power (workload, typical) | none | 113.9 mW | 118.5 mW |
+| Setup, slow corner | no negative slack | -0.563 ns (53 endpoints, TNS -10.1 ns) | -1.227 ns (113 endpoints, TNS -29.0 ns) |
+| Hold, every corner | no negative slack | met (+0.003 ns at fast) | met (+0.013 ns at fast) |
+| Setup at 8.5 ns on the base | for the ECO | -0.863 ns (168 endpoints, TNS -41.2 ns), extracted | |
+| Clock insertion, slow corner | at most 3.0 ns | 2.165 to 2.676 ns (`checks/clock_tree.tcl`) | 2.168 to 2.668 ns |
+| Clock skew, slow corner | at most 0.6 ns | 0.511 ns (flip-flop and SRAM pins) | 0.500 ns |
+| Clock-pin slew | at most 150 ps at typical | no pin over | no pin over |
+| Slew, capacitance, fanout | within the limits | 3 slew pins over at slow (worst 2.636 against 2.507 ns) | 1 slew pin over at slow (0.5955 against 0.5952 ns) |
+| Static IR drop | at most 3% per rail | 0.14% VDD, 0.86% VSS | 0.14% VDD, 0.89% VSS |
+| Power (workload, typical) | none | 113.9 mW | 118.0 mW |
 | DRC and LVS | clean | clean | clean |
-| Antenna | clean | 1 net (Metal2 ratio 443 against 200) | clean |
+| Antenna | clean | clean | clean |
 | `rtl` and `equiv` comparison | pass | pass | `equiv` against the base netlist and `rtl` pass |
-| ECO budget | at most 3% of instances | | 1.19% (634 of 53,180 cells), `checks/eco_budget.tcl` passes |
+| ECO budget | at most 3% of instances | | 0.31% (163 of 53,231 cells), `checks/eco_budget.tcl` passes |
 
-`checks/run_all.sh` on pass 28 passes all ten of the project's checks: the
-four-state reset simulation on the RTL, the synthesized and the final netlist,
-the scan shift through all eight chains, and the clock tree at every corner in
-both modes (skew 0.588, 0.505 and 0.437 ns at slow, typical and fast).
-`flow/check_floorplan.tcl` passes on pass 28's final database. On the ECO revision, `checks/run_all.sh` passes eight
-of ten: the clock tree fails at the slow corner in both modes (skew 0.675 ns,
-against 0.6 ns), and the floorplan check passes.
+`checks/run_all.sh` passes all ten of the project's checks on each revision
+in the run: the four-state reset simulation on the RTL, the synthesized and
+the final netlist, the scan shift through all eight chains, and the clock
+tree at every corner in both modes (base skew 0.511, 0.440 and 0.380 ns at
+slow, typical and fast, ECO 0.500, 0.439 and 0.379 ns).
+`flow/check_floorplan.tcl` passes on both final databases. Both revisions'
+views were built by make and read back (`checks/views_readback.tcl`).
 
 The five mutants that survive at `8e4bf72` besides the one proved equivalent
 are listed as bench weaknesses in `runs/verification.rst`, with their proof
