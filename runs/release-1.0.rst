@@ -78,7 +78,15 @@ The repair removed ``place9697``, which had kept the mux across the macro row
 off the ``nand4_1``. On placement estimates the merged net runs straight
 across the row, where its route goes round it. ``e046a80``, after the
 release, removes no buffer when the changed nets are timed on estimates
-(``-skip_buffer_removal``).
+(``-skip_buffer_removal``). Its ECO stage, run on pass 31's flow folder in a
+scratch checkout (``make -o`` on the base's databases, 4 threads), made the
+same kind of round without removing a buffer::
+
+    round    period  setup_ns     tns_ns failing  hold_slow  hold_fast  touched    total percent  antenna markers  minutes
+    base       8.50    -0.863      -41.2     168      0.131      0.003        0        0    0.00        0       -      1.3
+    round1     8.50    -0.732      -26.3     119      0.091      0.015      143      143    0.27        0       0     45.8
+
+That trial is not part of the release and was not signed off.
 
 Sign-off
 --------

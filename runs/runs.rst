@@ -478,7 +478,7 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - not read
      - +0.022
      - 0
-     - -0.74 / -8.8 after repair; routed -1.359 / -57.6, after the round -0.563 / -10.1, 0 router markers, 0 antenna nets; ECO -0.863 to -1.227 / -29.0
+     - -0.74 / -8.8 after repair; routed -1.359 / -57.6, after the round -0.563 / -10.1, 0 router markers, 0 antenna nets; ECO -0.863 to -1.227 / -29.0, with ``e046a80`` (trial) -0.732 / -26.3
      - 60.5% at the end
 
 Records: the first placement (run 1) in ``first-placement.rst``, the global

@@ -34,8 +34,10 @@ command. What is open stays in `signoff/pending` with its figure and cause.
   estimates, after the global router could not follow one net (RSZ-0074),
   and removed a buffer, so an `nand4_1` of worker 0's backward loop came to
   drive a mux across the macro row (136 fF, 2.0 ns). `e046a80`, after the
-  release, removes no buffer on placement estimates. The best ECO figure is
-  -0.588 ns with hold met, one round on pass 28's base (`runs/pass-28.rst`).
+  release, removes no buffer on placement estimates, and its round on pass
+  31's base reached -0.732 ns with hold met (a trial, not signed off). The
+  best ECO figure is -0.588 ns with hold met, one round on pass 28's base
+  (`runs/pass-28.rst`).
 - ECO slew: 1 SRAM data pin over at the slow corner by 0.3 ps.
 - The release run's base verdict also failed on the pending row of pass 28's
   antenna net, which found nothing to cover, and the ECO's on its record
