@@ -39,12 +39,13 @@ Base revision
      - 530 cells touched, 0 markers, antenna rounds 47, 3, 0 nets
 
 The routed round's global route ended over the adjusted capacity in a few
-gcells (GRT-0115), and its detailed routes took 1,051 guides with the
-congestion mark cleared, then ended with 0 markers. Its legalization
-returned three sized-up loop registers of worker 1 to their former size
-(``loop_metric[1]``, ``[10]``, ``[30]``), and still left two new wire
+gcells (GRT-0115), and its antenna rounds' detailed routes took 1,051 and
+then 95 guides with the congestion mark cleared, then ended with 0 markers.
+Its legalization returned one sized-up loop register of worker 1
+(``loop_metric[1]``) to its former size, and still left two new wire
 buffers without room within 400 by 40 um, which the free legalization then
-placed.
+placed. The ECO round's legalization returned three (``loop_metric[1]``,
+``[10]``, ``[30]``) and then placed every cell within 200 by 20 um.
 
 The worst setup path is worker 1's backward recursion, from
 ``loop_metric[1]`` to ``beta[21]`` (-0.563 ns). Three ``sg13g2_o21ai_1``
