@@ -9,6 +9,13 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILE := constraints/func.sdc
 MODE_SDC := constraints/func.sdc constraints/shift.sdc
 
+# Stop at once, before any stage, when a tool that the build calls is missing.
+REQUIRED_TOOLS := yosys openroad klayout xvfb-run iverilog vvp verilator signoff python3
+MISSING_TOOLS := $(strip $(foreach tool,$(REQUIRED_TOOLS),$(if $(shell command -v $(tool)),,$(tool))))
+ifneq ($(MISSING_TOOLS),)
+$(error missing tools: $(MISSING_TOOLS) (the README lists what the build needs))
+endif
+
 # Yosys's abc hangs with a long TMPDIR.
 export TMPDIR := /tmp
 export FLOW_OUT SDC_FILE RTL_FILES

@@ -15,7 +15,8 @@ set target_aspect 1.5
 set target_utilization 0.52
 set target_halo_x 40.0
 set target_halo_y 20.0
-set target_mouths 8
+set target_mouths 2
+set target_channel_blockages 2
 
 # check the flow's settings
 if {$aspect_ratio != $target_aspect} {
@@ -106,9 +107,12 @@ foreach inst [$block getInsts] {
   }
 }
 set soft 0
+set hard 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     incr soft
+  } else {
+    incr hard
   }
 }
 if {$macros != 14} {
@@ -117,8 +121,11 @@ if {$macros != 14} {
 if {$soft < $target_mouths} {
   fail "$soft soft blockages in channel mouths, expected $target_mouths"
 }
+if {$hard < $target_channel_blockages} {
+  fail "$hard hard blockages, expected one in each symbol channel"
+}
 if {$failures == $before} {
-  pass "$macros macros R0 or MX with keep-outs, $soft soft blockages"
+  pass "$macros macros R0 or MX with keep-outs, $soft soft and $hard hard blockages"
 }
 
 # check pin sides

@@ -132,51 +132,104 @@ lassign [master_size extrinsic] extrinsic_width extrinsic_height
 lassign [master_size window] window_width window_height
 set middle [expr {($core_y0 + $core_y1) / 2}]
 
-# Symbol clusters sit in the west corners, rows facing their channel: worker 0 (n[9] = 0)
-# north with set 0 on the edge, worker 1 mirrored south.
-foreach slot $sram(symbol) {
-  lassign $slot bank - inst
-  set set [expr {$bank / 4}]
-  set worker [expr {($bank / 2) % 2}]
-  set parity [expr {$bank % 2}]
-  set x [expr {$core_x0 + $west_channel + $parity * ($symbol_width + $pair_gap)}]
-  set from_edge [expr {$set * ($symbol_height + $symbol_channel)}]
-  if {$worker == 0} {
-    set y [expr {$core_y1 - $symbol_height - $from_edge}]
-    set orient [expr {$set == 0 ? "R0" : "MX"}]
-  } else {
-    set y [expr {$core_y0 + $from_edge}]
-    set orient [expr {$set == 0 ? "MX" : "R0"}]
+# Place one worker's symbol cluster: two rows facing one pin channel, frame set 0 on the die
+# edge, window parity 0 on the west. Worker 0 takes the north edge, worker 1 the south.
+proc put_cluster {worker cluster_x} {
+  global sram symbol_width symbol_height symbol_channel pair_gap core_y0 core_y1
+  foreach slot $sram(symbol) {
+    lassign $slot bank - inst
+    if {($bank / 2) % 2 != $worker} continue
+    set set [expr {$bank / 4}]
+    set parity [expr {$bank % 2}]
+    set x [expr {$cluster_x + $parity * ($symbol_width + $pair_gap)}]
+    set from_edge [expr {$set * ($symbol_height + $symbol_channel)}]
+    if {$worker == 0} {
+      set y [expr {$core_y1 - $symbol_height - $from_edge}]
+      set orient [expr {$set == 0 ? "R0" : "MX"}]
+    } else {
+      set y [expr {$core_y0 + $from_edge}]
+      set orient [expr {$set == 0 ? "MX" : "R0"}]
+    }
+    put_macro $inst symbol $x $y $orient
   }
-  put_macro $inst symbol $x $y $orient
 }
-set cluster_x1 [expr {$core_x0 + $west_channel + 2 * $symbol_width + $pair_gap}]
+set cluster_width [expr {2 * $symbol_width + $pair_gap}]
 
-# Window pairs stand off the east edge by a corridor, each facing its alpha channel, with the
-# packer gap between them on the centre line. Parity 0 is the outer bank.
-set window_x [expr {$core_x1 - $east_corridor - $window_width}]
-foreach slot $sram(window) {
-  lassign $slot worker parity inst
-  set from_middle [expr {$packer_gap / 2 + (1 - $parity) * ($window_height + $alpha_channel)}]
-  if {$worker == 0} {
-    set y [expr {$middle + $from_middle}]
-    set orient [expr {$parity == 0 ? "R0" : "MX"}]
-  } else {
-    set y [expr {$middle - $from_middle - $window_height}]
-    set orient [expr {$parity == 0 ? "MX" : "R0"}]
+# Extrinsic banks face each other across the crossbar channel on the centre line.
+proc put_extrinsic {x} {
+  global sram middle crossbar_channel extrinsic_height
+  foreach slot $sram(extrinsic) {
+    lassign $slot bank - inst
+    if {$bank == 0} {
+      put_macro $inst extrinsic $x [expr {$middle + $crossbar_channel / 2}] R0
+    } else {
+      put_macro $inst extrinsic $x [expr {$middle - $crossbar_channel / 2 - $extrinsic_height}] MX
+    }
   }
-  put_macro $inst window $window_x $y $orient
 }
 
-# Extrinsic banks face each other across the crossbar channel on the centre line, west of
-# a corridor into which the alpha channels open.
-set extrinsic_x [expr {$window_x - $window_corridor - $extrinsic_width}]
-foreach slot $sram(extrinsic) {
-  lassign $slot bank - inst
-  if {$bank == 0} {
-    put_macro $inst extrinsic $extrinsic_x [expr {$middle + $crossbar_channel / 2}] R0
-  } else {
-    put_macro $inst extrinsic $extrinsic_x [expr {$middle - $crossbar_channel / 2 - $extrinsic_height}] MX
+switch $arrangement {
+  channels {
+    # Symbol clusters in the west corners. Window pairs stand off the east edge by a corridor,
+    # each facing its alpha channel, with the packer gap between them on the centre line.
+    # Parity 0 is the outer bank.
+    set cluster_x0 [expr {$core_x0 + $west_channel}]
+    foreach worker {0 1} {
+      put_cluster $worker $cluster_x0
+    }
+    set window_x [expr {$core_x1 - $east_corridor - $window_width}]
+    foreach slot $sram(window) {
+      lassign $slot worker parity inst
+      set from_middle [expr {$packer_gap / 2 + (1 - $parity) * ($window_height + $alpha_channel)}]
+      if {$worker == 0} {
+        set y [expr {$middle + $from_middle}]
+        set orient [expr {$parity == 0 ? "R0" : "MX"}]
+      } else {
+        set y [expr {$middle - $from_middle - $window_height}]
+        set orient [expr {$parity == 0 ? "MX" : "R0"}]
+      }
+      put_macro $inst window $window_x $y $orient
+    }
+    set extrinsic_x [expr {$window_x - $window_corridor - $extrinsic_width}]
+    put_extrinsic $extrinsic_x
+    set pin_span [list [expr {$cluster_x0 + $cluster_width + $halo_x}] [expr {$die_width - $core_margin}]]
+  }
+  quadrants - split {
+    # Each worker's window banks face its datapath from both sides: parity 0 under the edge,
+    # parity 1 back to back with the other worker's on the centre line. The symbol clusters
+    # take the west ends of the edges, in from the corner by the clock trunk's channel. The
+    # extrinsic pair stands on the centre line beside the writer's strip at the west edge
+    # (quadrants), or beside the packer's strip at the east edge with the parity 1 banks beside
+    # the writer (split).
+    set cluster_x0 [expr {$core_x0 + $west_channel}]
+    set window_x [expr {$core_x1 - $east_corridor - $window_width}]
+    if {$arrangement eq "quadrants"} {
+      set inner_window_x $window_x
+      set extrinsic_x [expr {$core_x0 + $edge_strip}]
+    } else {
+      set inner_window_x [expr {$core_x0 + $edge_strip}]
+      set extrinsic_x [expr {$core_x1 - $packer_strip - $extrinsic_width}]
+    }
+    foreach worker {0 1} {
+      put_cluster $worker $cluster_x0
+    }
+    foreach slot $sram(window) {
+      lassign $slot worker parity inst
+      if {$worker == 0 && $parity == 0} {
+        put_macro $inst window $window_x [expr {$core_y1 - $edge_corridor - $window_height}] R0
+      } elseif {$worker == 0} {
+        put_macro $inst window $inner_window_x [expr {$middle + $packer_gap / 2}] MX
+      } elseif {$parity == 0} {
+        put_macro $inst window $window_x [expr {$core_y0 + $edge_corridor}] MX
+      } else {
+        put_macro $inst window $inner_window_x [expr {$middle - $packer_gap / 2 - $window_height}] R0
+      }
+    }
+    put_extrinsic $extrinsic_x
+    set pin_span [list [expr {$window_x - $halo_x}] [expr {min($window_x + $window_width + $halo_x, $die_width - $core_margin)}]]
+  }
+  default {
+    error "floorplan: unknown arrangement $arrangement"
   }
 }
 
@@ -230,6 +283,24 @@ foreach lower $macros {
   }
 }
 
+# Keep the symbol channels to their pin strips: each bank's capture and launch registers sit
+# in a strip along its pins, and the middle of the channel carries routes only.
+set channel_blockages {}
+set strip [expr {[dict get $halo_y symbol] + $pin_strip}]
+foreach worker {0 1} {
+  if {$worker == 0} {
+    set y0 [expr {$core_y1 - $symbol_height - $symbol_channel + $strip}]
+  } else {
+    set y0 [expr {$core_y0 + $symbol_height + $strip}]
+  }
+  set y1 [expr {$y0 + $symbol_channel - 2 * $strip}]
+  if {$y1 <= $y0} continue
+  set box [list [um [expr {$cluster_x0 - $halo_x}]] [um $y0] [um [expr {$cluster_x0 + $cluster_width + $halo_x}]] [um $y1]]
+  lappend keep_outs $box
+  lappend channel_blockages $box
+  puts [format "floorplan: symbol channel %d kept to its pin strips, %.2f to %.2f um blocked" $worker $y0 $y1]
+}
+
 set row_count 0
 set segment_count 0
 foreach row [$block getRows] {
@@ -277,25 +348,31 @@ foreach row [$block getRows] {
   incr row_count
 }
 puts "floorplan: cut $row_count rows into $segment_count segments"
+foreach box $channel_blockages {
+  odb::dbBlockage_create $block {*}$box
+}
 
 # Keep logic out of the channel mouths with soft blockages, so that the memory buses can leave.
 proc soft_blockage {x0 y0 x1 y1} {
   set blockage [odb::dbBlockage_create [ord::get_db_block] [um $x0] [um $y0] [um $x1] [um $y1]]
   $blockage setSoft
 }
-foreach worker {0 1} {
-  if {$worker == 0} {
-    set y1 [expr {$core_y1 - $symbol_height}]
-    set y0 [expr {$y1 - $symbol_channel}]
-  } else {
-    set y0 [expr {$core_y0 + $symbol_height}]
-    set y1 [expr {$y0 + $symbol_channel}]
+if {$arrangement eq "channels"} {
+  set cluster_x1 [expr {$cluster_x0 + $cluster_width}]
+  foreach worker {0 1} {
+    if {$worker == 0} {
+      set y1 [expr {$core_y1 - $symbol_height}]
+      set y0 [expr {$y1 - $symbol_channel}]
+    } else {
+      set y0 [expr {$core_y0 + $symbol_height}]
+      set y1 [expr {$y0 + $symbol_channel}]
+    }
+    soft_blockage $core_x0 $y0 [expr {$core_x0 + $west_channel}] $y1
+    soft_blockage $cluster_x1 $y0 [expr {$cluster_x1 + $mouth_depth}] $y1
+    set y0 [expr {$middle + (1 - 2 * $worker) * ($packer_gap / 2 + $window_height)}]
+    set y1 [expr {$y0 + (1 - 2 * $worker) * $alpha_channel}]
+    soft_blockage [expr {$window_x - $mouth_depth}] [expr {min($y0, $y1)}] $window_x [expr {max($y0, $y1)}]
   }
-  soft_blockage $core_x0 $y0 [expr {$core_x0 + $west_channel}] $y1
-  soft_blockage $cluster_x1 $y0 [expr {$cluster_x1 + $mouth_depth}] $y1
-  set y0 [expr {$middle + (1 - 2 * $worker) * ($packer_gap / 2 + $window_height)}]
-  set y1 [expr {$y0 + (1 - 2 * $worker) * $alpha_channel}]
-  soft_blockage [expr {$window_x - $mouth_depth}] [expr {min($y0, $y1)}] $window_x [expr {max($y0, $y1)}]
 }
 set y0 [expr {$middle - $crossbar_channel / 2}]
 set y1 [expr {$middle + $crossbar_channel / 2}]
@@ -321,22 +398,24 @@ proc wired_pin_reach {inst} {
   return [expr {double($reach) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Block the alpha channels east of the window banks' wired pins. Only the low data bits are
-# wired, and they lie at the banks' west ends, so cells further east would reach the rest of
-# their worker only around the banks. Routes still pass along the whole channel.
-foreach worker {0 1} {
-  set reach 0.0
-  foreach slot $sram(window) {
-    lassign $slot slot_worker - inst
-    if {$slot_worker == $worker} {
-      set reach [expr {max($reach, [wired_pin_reach $inst])}]
+if {$arrangement eq "channels"} {
+  # Block the alpha channels east of the window banks' wired pins. Only the low data bits are
+  # wired, and they lie at the banks' west ends, so cells further east would reach the rest of
+  # their worker only around the banks. Routes still pass along the whole channel.
+  foreach worker {0 1} {
+    set reach 0.0
+    foreach slot $sram(window) {
+      lassign $slot slot_worker - inst
+      if {$slot_worker == $worker} {
+        set reach [expr {max($reach, [wired_pin_reach $inst])}]
+      }
     }
+    set y0 [expr {$middle + (1 - 2 * $worker) * ($packer_gap / 2 + $window_height)}]
+    set y1 [expr {$y0 + (1 - 2 * $worker) * $alpha_channel}]
+    set x0 [expr {$reach + $pin_reach}]
+    odb::dbBlockage_create $block [um $x0] [um [expr {min($y0, $y1)}]] [um $core_x1] [um [expr {max($y0, $y1)}]]
+    puts [format "floorplan: alpha channel %d blocked east of %.2f um (wired pins reach %.2f um)" $worker $x0 $reach]
   }
-  set y0 [expr {$middle + (1 - 2 * $worker) * ($packer_gap / 2 + $window_height)}]
-  set y1 [expr {$y0 + (1 - 2 * $worker) * $alpha_channel}]
-  set x0 [expr {$reach + $pin_reach}]
-  odb::dbBlockage_create $block [um $x0] [um [expr {min($y0, $y1)}]] [um $core_x1] [um [expr {max($y0, $y1)}]]
-  puts [format "floorplan: alpha channel %d blocked east of %.2f um (wired pins reach %.2f um)" $worker $x0 $reach]
 }
 
 # check that every port has a side
@@ -372,10 +451,13 @@ set_io_pin_constraint -pin_names [dict get $sides west] \
   -region left:[expr {$die_middle - $west_span}]-[expr {$die_middle + $west_span}]
 set_io_pin_constraint -pin_names [dict get $sides east] \
   -region right:[expr {$middle - $packer_gap / 2}]-[expr {$middle + $packer_gap / 2}]
-set_io_pin_constraint -pin_names [dict get $sides north] \
-  -region top:[expr {$cluster_x1 + $halo_x}]-[expr {$die_width - $core_margin}]
-set_io_pin_constraint -pin_names [dict get $sides south] \
-  -region bottom:[expr {0.3 * $die_width}]-[expr {0.7 * $die_width}]
+set_io_pin_constraint -pin_names [dict get $sides north] -region top:[join $pin_span -]
+if {$arrangement eq "channels"} {
+  set_io_pin_constraint -pin_names [dict get $sides south] \
+    -region bottom:[expr {0.3 * $die_width}]-[expr {0.7 * $die_width}]
+} else {
+  set_io_pin_constraint -pin_names [dict get $sides south] -region bottom:[join $pin_span -]
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 # routing layers

@@ -33,8 +33,10 @@ set clock_cells [get_cells {clock_* clkbuf_*}]
 set_dont_touch $clock_cells
 
 # Repair slew, capacitance and fanout, then setup, then hold, on the global-route parasitics,
-# and legalize.
-repair_design -match_cell_footprint
+# and legalize. Slew and capacitance aim 20% under their limits, as on routed wires, because
+# the detailed route lengthens some nets (pass 31: beta_start[26] at 2.636 ns against 2.507 ns
+# after the routed round).
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
 detailed_placement
@@ -65,5 +67,10 @@ set report [open $out/route_summary.rpt w]
 puts $report "overflow $overflow"
 puts $report "wire_length_um $wire_length"
 close $report
+
+# Time the same wires at the ECO's period, to show the margin that the ECO starts from.
+set ::env(DEC_CLK_PERIOD) $eco_period
+read_constraints
+report_corner_slack $out/route_eco_slack.rpt
 
 save_stage 8_1_route

@@ -57,19 +57,24 @@ set clock_gate_cell sg13g2_slgcp_1
 set scan_out_gate_cell sg13g2_and2_1
 
 # floorplan
+set arrangement split
 set utilization 0.52
 set aspect_ratio 1.5
 set core_margin 10.0
 set halo_x 40.0
 set halo_y {symbol 30.0 extrinsic 20.0 window 40.0}
-set symbol_channel 170.0
+set symbol_channel 140.0
+set pin_strip 30.0
 set crossbar_channel 120.0
 set alpha_channel 120.0
 set packer_gap 80.0
-set west_channel 120.0
+set west_channel 40.0
 set window_corridor 120.0
-set east_corridor 120.0
-set pair_gap 120.0
+set east_corridor 0.0
+set edge_corridor 40.0
+set edge_strip 240.0
+set packer_strip 200.0
+set pair_gap 80.0
 set mouth_depth 60.0
 set row_min_width 160.0
 set band_min_height 60.0
@@ -114,23 +119,26 @@ set sram_strap5_pitch 15.0
 
 # placement
 set place_density_margin 0.08
-set handoff_registers {g_worker*alpha_relative*_reg* alpha_saved*_reg* g_worker*beta_hold*_reg*}
-set handoff_spread 12
-set output_registers {extrinsic*_reg*}
-set start_registers {g_worker*.u_worker.beta_start*}
-set start_targets {*u_bwd_acs.loop_metric*}
 set port_buffer_cell sg13g2_buf_4
 set tie_fanout 8
 set tie_reach 40.0
 set max_wire_length 500
-set setup_margin 0.0
-set hold_margin 0.03
+set eco_period 8.5
 
-# Repair on routed wires aims a little past the period, because the changed nets are timed
-# on their global routes until they are extracted again. Each round keeps the global route of
+# Placement, clock-tree and global-route repair aim 0.6 ns past the period, the loss that
+# pass 31 measured between global route (-0.736 ns) and the routed database (-1.359 ns). The
+# trial of the split arrangement with this margin (c5) ended global route at +0.523 ns at
+# 8.8 ns and +0.223 ns at 8.5 ns, against -0.142 and -0.442 ns without it (c2). Hold repair
+# aims 0.05 ns past the limit, because the 0.03 ns of pass 31 left a 0.2 ps miss at the fast
+# corner in a second run of the same commit.
+set setup_margin 0.6
+set hold_margin 0.05
+
+# Repair on routed wires aims 0.3 ns past the period, the step from 8.8 ns to the ECO's
+# 8.5 ns, so that the ECO starts near its target. Each round keeps the global route of
 # the nets that it leaves alone and routes the block again in detail (about 40 minutes on
 # 8 threads). The base takes one round, and the ECO rounds follow on its routed database.
-set routed_setup_margin 0.05
+set routed_setup_margin 0.3
 set routed_repair_rounds 1
 
 # Repair on routed wires also aims under the slew and capacitance limits, because the

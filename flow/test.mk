@@ -41,7 +41,8 @@ $(FLOW_OUT)/power_sources.toml: flow/power_sources.tcl $(FLOW_OUT)/4_pdn.odb
 
 # Full sign-off of both revisions: the whole build to GDS and views, the ECO on the routed
 # base, the sign-off command on each (side by side, logs in build/signoff), then the
-# project's own checks on each database
+# project's own checks on each database, the recursion loop boxes on the placed, globally
+# routed and final databases among them
 .PHONY: signoff
 signoff: $(FLOW_OUT)/final.gds $(VIEWS_OUT)/views.done $(FLOW_OUT)/power_sources.toml \
   $(ECO_OUT)/final.gds $(ECO_OUT)/budget.rpt $(ECO_VIEWS_OUT)/views.done
@@ -57,6 +58,11 @@ signoff: $(FLOW_OUT)/final.gds $(VIEWS_OUT)/views.done $(FLOW_OUT)/power_sources
 	  CHECK_DB=$$revision/final.odb FLOORPLAN_DB=$(FLOW_OUT)/2_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl \
 	    > $$revision/check_floorplan_final.log 2>&1 || status=1; \
 	  tail -n 20 $$revision/check_floorplan_final.log; \
+	done; \
+	for database in $(FLOW_OUT)/5_2_place.odb $(FLOW_OUT)/8_1_route.odb $(FLOW_OUT)/final.odb $(ECO_OUT)/final.odb; do \
+	  LOOP_DB=$$database LOOP_REPORT=$${database%.odb}.loops.rpt $(OPENROAD) checks/loop_box.tcl \
+	    > $${database%.odb}.loops.log 2>&1 || status=1; \
+	  grep "^loop_box:" $${database%.odb}.loops.log; \
 	done; \
 	checks/run_all.sh || status=1; \
 	RUN_ALL_LOGS=build/checks/run_all_eco FINAL_NETLIST=$(ECO_OUT)/final.v CLOCK_DB=$(ECO_OUT)/final.odb \

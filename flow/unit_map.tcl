@@ -32,10 +32,23 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 source $platform/setRC.tcl
 
-# Extract the routed wires and read them back for each corner
-set spef $out/[file rootname [file tail $database]]
-extract_corners $spef
-puts "unit_map: parasitics extracted from $database into $spef.*.spef"
+# Extract the routed wires and read them back for each corner. A database without detailed
+# routes (a trial taken to global route) is timed on placement estimates instead.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set spef $out/[file rootname [file tail $database]]
+  extract_corners $spef
+  puts "unit_map: parasitics extracted from $database into $spef.*.spef"
+} else {
+  estimate_parasitics -placement
+  puts "unit_map: $database has no detailed routes, timed on placement estimates"
+}
 report_worst_slack -max
 
 # Name rules, first match wins. W is the worker index.
@@ -318,6 +331,10 @@ proc pin_unit {pin} {
 }
 
 proc routed_length {net} {
+  if {!$::routed} {
+    set box [[sta::sta_to_db_net $net] getTermBBox]
+    return [expr {double([$box dx] + [$box dy]) / $::dbu}]
+  }
   tee -variable line -quiet [list report_wire_length -net $net -detailed_route]
   if {![regexp {wire length: ([\d.]+)um} $line -> length]} {
     error "no routed length for [get_full_name $net]"

@@ -95,7 +95,9 @@ harness in `tb/mutant_proof/`.
 
 The tools the project needs are on the machine's path: the `signoff`
 command (the project's sign-off), Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and docutils. The
+Verilator, Icarus Verilog, KLayout, `xvfb-run` (Debian package xvfb, for the
+stages that save layout pictures) and Python 3 with NumPy and docutils. Make
+stops before any stage and names the tool when one of them is missing. The
 kit is IHP SG13G2 under `$PDK_ROOT`, and the OpenROAD platform files are read
 from `$FLOW_HOME/platforms/ihp-sg13g2`. Make `build/` a link to a roomy folder
 first if you like. Nothing under `build/` is committed.
