@@ -75,13 +75,14 @@ Footprint and pins
 ==================
 
 The die is a 1.5:1 rectangle derived from the synthesized cell area,
-2,187.36 x 1,458.24 um in the LEF of routed pass 3. The LEF gives the exact
-size and pin positions. Signals use Metal1 to Metal5 only, and TopMetal2
-over the block belongs to the chip. Every signal pin is 0.20 um wide and
-0.72 um deep on the die edge.
+2,177.28 x 1,451.52 um in pass 32, the run of release 1.1. The LEF gives the
+exact size and pin positions. Signals use Metal1 to Metal5 only, and
+TopMetal2 over the block belongs to the chip. Every signal pin is 0.20 um
+wide and 0.72 um deep on the die edge.
 
-The table below is read from the LEF of routed pass 3. Positions are in um
-from the lower-left corner of the block, along the edge.
+The table below is read from the floorplan database of pass 32, whose pins
+the later stages keep. Positions are in um from the lower-left corner of the
+block, along the edge.
 
 .. list-table:: Pin map
    :header-rows: 1
@@ -95,39 +96,34 @@ from the lower-left corner of the block, along the edge.
    * - West
      - ``sym_valid``, ``sym_ready``, ``sym_sof``, ``sym_data[47:0]``
      - Metal3
-     - y 708.0 to 750.0
+     - y 704.8 to 746.8
      - demodulator
    * - East
      - ``out_valid``, ``out_ready``, ``out_eof``, ``out_data[31:0]``
      - Metal3
-     - y 714.7 to 743.3
+     - y 711.5 to 740.0
      - deframer
    * - North
      - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
        ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``,
        ``hrdata[31:0]``
      - Metal2
-     - x 1,483.1 to 2,170.5
+     - x 1,343.0 to 2,159.0
      - AHB fabric
    * - North
      - ``hprot[3:0]``, ``hburst[2:0]``, ``hreadyout``, ``hresp``
      - Metal2
-     - x 1,984.2 to 2,177.2
+     - x 2,155.2 to 2,166.7
      - AHB fabric
    * - South
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal2
-     - x 656.5 to 670.9
-     - test controller
-   * - South
-     - ``scan_en``, ``scan_mode``
-     - Metal2
-     - x 1,093.3 to 1,094.3
+     - x 1,343.0 to 1,359.4
      - test controller
    * - South-west corner
-     - ``dec_clk`` (x 14.78), ``dec_rst_n`` (x 19.58), on the south edge
+     - ``dec_clk`` (x 14.88), ``dec_rst_n`` (x 19.68), on the south edge
      - Metal2
-     - x 14.8 to 19.6
+     - x 14.9 to 19.7
      - chip clock pad
 
 The block reads no bit of ``hprot`` and ``hburst``, and it drives

@@ -631,29 +631,42 @@ Macro arrangement
 
 .. code-block:: text
 
-   north:                              hclk, AHB pins (north-east)
-   +-----------------------------------------------------------------------+
-   |     [sym 0 R0 ]    [sym 1 R0 ]       AHB registers, crossings         |
-   |       symbol channel, worker 0       worker 0 datapath                |
-   |     [sym 4 MX ]    [sym 5 MX ]                                        |
-   |   worker 0 datapath   [ext 0 R0]    [win w0 even R0 ..........]       |
-   |                                        alpha channel, worker 0        |
-   | west:                 crossbar,     [win w0 odd MX ...........]       |
-   | sym_ pins, writer     QPP, seq,            (packer gap)         east: out_ pins
-   |                       packer        [win w1 odd R0 ...........]       |
-   |                                        alpha channel, worker 1        |
-   |   worker 1 datapath   [ext 1 MX]    [win w1 even MX ..........]       |
-   |     [sym 6 R0 ]    [sym 7 R0 ]                                        |
-   |       symbol channel, worker 1       worker 1 datapath                |
-   |     [sym 2 MX ]    [sym 3 MX ]                                        |
-   +-----------------------------------------------------------------------+
-   south-west corner: dec_clk, dec_rst_n          south: scan_ pins
+   north:                                    hclk, AHB pins (over window bank w0 even)
+   +-------------------------------------------------------------------------+
+   | [sym 0 R0 ]   [sym 1 R0 ]        [win w0 even R0 ..................]    |
+   |   symbol channel, worker 0: pin strips only                             |
+   | [sym 4 MX ]   [sym 5 MX ]                                               |
+   |                   worker 0 datapath                                     |
+   | writer [win w0 odd MX ........]                  [ext 0 R0 ]            |
+   | west:        (packer gap)                 centre   crossbar   packer  east:
+   | sym_   [win w1 odd R0 ........]                  [ext 1 MX ]     out_ pins
+   |                   worker 1 datapath                                     |
+   | [sym 6 R0 ]   [sym 7 R0 ]                                               |
+   |   symbol channel, worker 1: pin strips only                             |
+   | [sym 2 MX ]   [sym 3 MX ]        [win w1 even MX ..................]    |
+   +-------------------------------------------------------------------------+
+   south-west corner: dec_clk, dec_rst_n        south: scan_ pins (under window bank w1 even)
 
 Every SRAM has its signal pins on its bottom edge (Metal2) and its supply
 pins on Metal4, and it blocks Metal1 to Metal4. Macros are therefore never
-rotated. They are placed R0 or MX in facing pairs, so that the two rows of a
-pair share one pin channel between them. Worker 0 is north and worker 1
-south, mirrored about the horizontal centre line.
+rotated. They are placed R0 or MX, so that their pins face the logic that
+uses them. Worker 0 is north and worker 1 south, mirrored about the
+horizontal centre line.
+
+The arrangement follows the data flow of a worker. Both recursions, their
+start registers, load multiplexers and metric copies, both branch units, the
+marginalization and the outer datapath form one datapath that reads the
+worker's symbol words, writes and reads alpha in the worker's two window
+banks, and exchanges a-priori and extrinsic words with the crossbar. Each
+worker's datapath therefore gets one region that no macro row divides, with
+both window banks facing it: window bank 0 (even windows) from the die edge
+and window bank 1 (odd windows) from the centre line. The symbol banks stay
+in a 2 x 2 cluster whose rows face one pin channel, because the four banks
+of a worker do not fit along one edge beside a window bank
+(``4 x 596.48 + 784.48 = 3,170`` um against a 2,157 um core). The channel
+holds only the capture and write registers and the bank selection, and each
+symbol word leaves it as a registered word, through the slot in the cluster
+or past its east end, into the worker's region.
 
 .. list-table::
    :header-rows: 1
@@ -663,28 +676,33 @@ south, mirrored about the horizontal centre line.
      - Place
      - Reason
    * - Symbol banks 0, 1, 4, 5 (worker 0)
-     - north-west corner, 2 x 2, 120 um in from the west core edge
+     - north-west corner, 2 x 2, 40 um in from the west core edge
      - worker 0 owns symbols with ``n[9] = 0`` and writes its decisions to
-       bank ``4f``, so all its symbol traffic stays in its own quarter
+       bank ``4f``. The 40 um channel at the west edge carries the clock
+       trunk from the south-west pin.
    * - Symbol banks 2, 3, 6, 7 (worker 1)
      - south-west corner, the same
      - the same for worker 1, mirrored
+   * - Window bank 0 of each worker
+     - at the north (worker 0) or south (worker 1) edge, flush with the east
+       core edge
+     - faces the worker's region from the edge. The AHB or scan pins lie
+       over it, and their nets run in the 40 um halo between the bank and
+       the die edge.
+   * - Window bank 1 of each worker
+     - on the centre line, back to back with the other worker's, 240 um in
+       from the west core edge
+     - faces the worker's region from the centre line. The two banks share
+       the 80 um packer gap, which holds no rows.
    * - Extrinsic banks 0 and 1
-     - middle band, facing each other across the crossbar channel on the
-       centre line
+     - on the centre line, facing each other across the crossbar channel,
+       210 um in from the east core edge
      - both workers reach both banks through the crossbar in outer
-       half-iterations, so the banks sit midway between them
-   * - Window banks of each worker
-     - middle band, 120 um in from the east core edge, 120 um east of the
-       extrinsic banks
-     - each worker's pair faces its own alpha channel, which opens west into
-       the centre corridor and east into the east corridor
+       half-iterations, so the banks sit between the two regions. The strip
+       east of them takes the output packer beside the ``out_`` pins.
 
-No logic is fenced. In run 5 the placer put the crossbar, the QPP
-generators, the sequencer and the output packer in and beside the crossbar
-channel, the input writer in the middle band west of the extrinsic banks, and
-the AHB registers along the north edge east of the symbol cluster. The
-packer's outputs are buffered across the middle band to the ``out_`` pins.
+No logic is fenced. The input writer takes the strip between the west core
+edge and the centre-line window banks, beside the ``sym_`` pins.
 
 Channels and margins
 --------------------
@@ -694,9 +712,8 @@ script computes the macro positions from these settings, the queried
 instances and the core size. To move a macro group, you change the settings,
 and the positions follow. The floorplan script cuts every row that crosses a
 macro or its halo and drops a row segment shorter than 160 um. The west
-channel and the slot beside each symbol bank, the packer gap and the east
-corridor beside the window banks therefore hold no cells and carry routes
-only.
+channel, the slots in and beside each symbol cluster, the packer gap and the
+band along each window bank 0 therefore hold no cells and carry routes only.
 
 .. list-table::
    :header-rows: 1
@@ -710,62 +727,59 @@ only.
      - keeps cells clear of the bank ends, so that routes can pass round them
    * - Halo, north and south of a symbol bank
      - 30 um
-     - leaves an 80 um strip of rows in each symbol channel for about 400
-       capture and write flip-flops. With 20 um, branch-metric logic crowded
-       into the wider strip, and the slot overflowed.
+     - the pin strips begin at the halo
+   * - Symbol channel
+     - 140 um
+     - two 30 um halos and two pin strips of 8 rows (30.24 um), counted from
+       the placed banks, with the rows between them (4 rows in the release
+       die) under a hard placement blockage that keeps them for routes.
+       Each strip gives about 18,000 um\ :sup:`2` for the 110 capture and
+       write flip-flops of its bank, their hold cells and the bank
+       selection.
    * - Halo, north and south of an extrinsic bank
      - 20 um
      - leaves an 80 um strip in the crossbar channel for the crossbar and
        its neighbours
    * - Halo, north and south of a window bank
      - 40 um
-     - leaves a 40 um strip in each alpha channel for its capture
-       flip-flops and no rows in the packer gap. With 20 um, worker 1's alpha
-       recursion spread over both alpha channels, the packer gap and the
-       south-east region.
+     - leaves no rows in the packer gap or between window bank 0 and the
+       die edge
    * - West channel, core edge to symbol cluster
-     - 120 um
-     - writer buses and the clock trunk. At 80 um it was congested at the
-       symbol channels' west mouths.
-   * - Slot between the two banks of a symbol row
-     - 120 um
-     - north-south nets between the middle band and the edges. At 40 um it
-       was a hot spot of the first global routes.
-   * - Symbol channel
-     - 170 um
-     - capture and write flip-flops, hold and tie cells, and the symbol buses
-       that run along the channel on Metal3 and Metal5. About 490 nets
-       cross worker 1's channel near its east mouth, against about 25
-       horizontal tracks in each 7.2 um of height after the layer
-       adjustments. At 140 um that left no room (pass 10: overflow 219), and
-       at 120 um up to 3,536 (passes 8 and 9). The 30 um come from the gaps
-       between the inner symbol row and the backs of the extrinsic and window
-       banks.
-   * - Band between two macros whose pins face away from it
-     - no rows below 60 um
-     - cells in such a band reach the rest of the design only along it, and
-       their nets were routed round the macros (pass 7)
+     - 40 um
+     - the clock trunk from the south-west pin. With the cluster at the core
+       edge the pin's net went round symbol bank 2 and the insertion delay
+       rose to 2.97-3.37 ns (trial c2), against 2.29-2.53 ns with the channel
+       (trial c6)
+   * - Slot between the two columns of a cluster
+     - 80 um
+     - north-south routes into and out of the symbol channel
+   * - Slot between a cluster and window bank 0
+     - 59.68 um
+     - the rest of the core width after the cluster and the bank, so it
+       narrows with the die: 49.60 um on run 5's die, and below 40 um (about
+       627,000 um\ :sup:`2` of cells) the floorplan script stops. The AHB
+       and scan nets leave their edge bands through it.
+   * - Band between window bank 0 and the die edge
+     - 40 um (the halo)
+     - AHB or scan nets only. With a 120 um corridor of rows there, the
+       placer put worker 1 cells south of the bank, and their nets overflowed
+       round its ends (trials b and c: 385 and 231 after repair)
+   * - Writer strip, west core edge to the centre-line window banks
+     - 240 um
+     - the input writer and the ``sym_`` port registers
+   * - Packer strip, extrinsic banks to the east core edge
+     - 210 um
+     - the output packer and the ``out_`` port registers. At 200 um the
+       strip's row segments were 159.84 um wide, under the 160 um minimum,
+       and the floorplan dropped them (release run pass 32). The floorplan
+       script now stops when the writer or packer strip loses its rows.
    * - Crossbar channel
      - 120 um
      - crossbar, QPP generators and sequencer
-   * - Alpha channel
-     - 120 um
-     - capture flip-flops and the alpha buses
-   * - Packer gap between the window pairs
+   * - Packer gap between the centre-line window banks
      - 80 um
-     - the ``out_`` nets from the middle of the east edge
-   * - Centre corridor, extrinsic banks to window banks
-     - 120 um
-     - the alpha channels' west mouths and the window-bank buses. The
-       extrinsic banks moved west with the window banks to keep it.
-   * - East corridor, window banks to the core edge
-     - 120 um
-     - nets between the north-east and south-east regions, and the alpha
-       channels' east mouths
-   * - Alpha channel blockage
-     - from 40 um past the last wired pin to the core edge
-     - keeps cells out of the part of the channel that has no wired pins
-   * - Soft blockage at a channel mouth
+     - routes only
+   * - Soft blockage at a crossbar channel mouth
      - 60 um deep
      - keeps logic out of the mouths, so that the memory buses can leave
 
@@ -773,89 +787,28 @@ Note that the tool keeps a halo as a box. A halo cannot be narrower on the
 pin side alone, so each bank kind gets one width for both its north and south
 sides.
 
-The window banks use bits 26:0 of their word, and every wired pin lies in the
-west 400 um of the 784.48 um bank. A hard placement blockage therefore covers
-each alpha channel from 40 um east of the last pin that is wired to a signal
-(x = 1,691.22 um in run 5, found from the netlist) to the core edge. Cells
-further east could reach the rest of their worker only around the banks.
-Routes still pass along the whole channel.
-
-Soft blockages cover eight mouths: the west mouth of each symbol channel
-(the width of the west channel) and its east mouth, the west mouth of each
-alpha channel, and both mouths of the crossbar channel. The alpha channels'
-east ends lie inside the hard blockage.
-
-Each edge band is ``2 x 118.78 + 120 = 357.56`` um high without halos, which
-leaves 706.16 um between the symbol rows of run 5's core (705.26 um once the
-banks are placed on rows). The window pairs need
-``4 x 64.36 + 2 x 120 + 80 = 577.44`` um of it and the extrinsic pair with its
-channel ``2 x 219.77 + 120 = 559.54`` um, so both fit with more than 120 um to
-spare. The tightest place in run 5 is the strip of rows in each symbol
-channel, which the placer filled to 77 to 79%.
-
-Changes after the first global routes
--------------------------------------
-
-The first floorplan had the window pairs flush with the east edge, a 40 um
-slot, an 80 um west channel and 40 um halos on every side of every bank. Two
-of its three global routes overflowed, where the north-east and south-east
-logic met the single corridor between the extrinsic and window banks, at the symbol
-channels' west mouths and in the slots. Many routes around the macro rows
-were also 2 to 10 times their half perimeter. These detours came from cells
-inside walled channels (the symbol channels, and the alpha channels, which
-then opened only to the west) wired to cells on the far side of a macro row.
-
-The east corridor, the wider west channel and slots, the halos by bank kind
-and the alpha channel blockages remove these causes. Global placement is
-also timing driven now. The figures before and after are given in the
-design review (row R6).
-
-North-south routing across the macro bands
-------------------------------------------
-
-Only Metal2 and Metal4 run north to south, and the SRAMs block both, so every
-north-south net must cross a macro band in a gap between macros. Each edge
-band has three gaps: the west channel, the slot and the width east of the
-symbol cluster,
-
-``2,147.04 - 120 - 2 x 596.48 - 120 = 714.08`` um.
-
-The east gap alone gives 1,487 tracks on each of Metal2 and Metal4. Global
-routing counts 55% of the Metal2 tracks and 85% of the Metal4 tracks as
-usable, after pin access and the grid's vias, which leaves about 2,080
-tracks. The roughly 460 nets that cross each edge band take about 22% of
-them, and the west channel and slot add about 700 usable tracks. In run 5
-global routing used 36.9% of the Metal2 and 10.9% of the Metal4 capacity over
-the whole block.
-
-An earlier arrangement put the window pairs in the edge bands. That left
-``2,179 - 2 x 596.48 - 784.48 = 202`` um of gaps, about 500 usable tracks,
-and the same 460 nets would have taken about 90% of them.
+Each worker's region is 164 um high between its symbol cluster and window
+bank 1, and 272 um high between window bank 0 and its extrinsic bank. The two
+regions meet between window bank 1 and the extrinsic banks, where the
+sequencer, the QPP generators and the crossbar sit.
 
 Placement across the macro rows
 -------------------------------
 
 The placer measures a net straight across an SRAM, but the route goes round
-the end of the macro row, which can be 900 um for cells 170 um apart. The
-flow therefore places by script the cells whose side of a row is known from
-the data flow, before or just after global placement:
+the end of the macro row. In this arrangement no macro row lies inside a
+worker's region, and the flow places by script only the cells whose place
+is fixed by a pin:
 
-* every SRAM capture flop beside the output pin that it captures, and the
-  port registers beside their pins;
-* worker 0's hand-off registers (``alpha_relative``, then ``alpha_saved``)
-  with their whole input cone at the median of their source registers, north
-  of window bank 0. The first subtraction of that cone is shared with the
-  window bank's write data, and left to the placer it sat in the alpha
-  channel with the rest of the cone north of the bank. The write data now
-  crosses the bank once, between the subtraction and the write registers at
-  the macro's pins, in a cycle of its own;
-* each backward recursion's start registers (``beta_start``) with the load
-  multiplexers that they feed, beside the loop's metric registers in the
-  symbol channel. Left to the placer they sat across the macro row with the
-  saved-beta queue, and the loop's cycle crossed the row twice;
-* the workers' ``extrinsic`` output registers, with the logic that only they
-  read, beside the logic that computes them, so that each stays on its own
-  worker's clock taps.
+* every SRAM capture flop beside the output pin that it captures;
+* the port registers beside their pins.
+
+The earlier arrangement put the backward recursions in the symbol channels
+and split each worker in three, so the flow also moved hand-off registers,
+start registers and extrinsic output registers after global placement. The
+trial of this arrangement without those moves (c4) ended global route at
+-0.116 ns, against -0.142 ns with them (c2), so they were dropped. The trials
+are recorded in ``runs/arrangements.rst``.
 
 Pins
 ----
@@ -872,10 +825,10 @@ Pins
    * - East, middle
      - ``out_valid``, ``out_ready``, ``out_eof``, ``out_data[31:0]``
      - Metal3
-   * - North, east part
+   * - North, over window bank 0 of worker 0
      - ``hclk``, ``hresetn`` and the AHB-Lite signals
      - Metal2
-   * - South
+   * - South, under window bank 0 of worker 1
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal2
    * - South, west end (south-west corner)
@@ -943,9 +896,15 @@ register sits the same number of stages below its tap.
 
 The planned insertion is about 2.2 ns at the slow corner (estimate), against
 the limit of 3.0 ns. The longest branch runs from the root to the far corner
-of worker 0's symbol cluster. The ``hclk`` tree is local to the
-north-east corner. The project's clock script reports insertion and skew over
-the flip-flop and SRAM clock pins at each corner, prints the clock gates' arrivals, and lists the gate above every SRAM clock pin.
+of worker 0's symbol cluster. The trunk needs the 40 um west channel: with the
+symbol cluster at the core edge, the pin's net went round symbol bank 2 and
+the insertion rose to 3.37 ns (``runs/arrangements.rst``). The ``hclk`` tree
+starts at its pin in the north slot beside window bank 0 of worker 0. The
+project's clock script reports insertion and skew over the flip-flop and SRAM
+clock pins at each corner, prints the clock gates' arrivals, and lists the
+gate above every SRAM clock pin. The SDC sets no clock-path slew limit, so the
+script judges none. The sign-off command's own clock check holds every clock
+pin to 150 ps at the typical corner.
 
 Resets
 ======

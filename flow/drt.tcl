@@ -22,9 +22,17 @@ write_db $out/8_2_routed.odb
 set database $out/8_2_routed.odb
 set best_setup ""
 for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
-  # A round whose session fails is dropped, and the routed database stands.
-  if {[catch {repair_round_outside "drt repair $round" $database $out/drt_repair_$round} result]} {
-    puts "drt: repair round $round failed ($result), dropped"
+  # A round whose repair or route fails on the stored guides runs again on a fresh global
+  # route of the block. A round that fails both ways is dropped, and the routed database stands.
+  set result ""
+  foreach route {incremental full} {
+    if {![catch {repair_round_outside "drt repair $round" $database $out/drt_repair_$round "" $route} result]} break
+    puts "drt: repair round $round with the $route global route failed ($result)"
+    file rename -force $out/drt_repair_$round.log $out/drt_repair_$round.$route.log
+    set result ""
+  }
+  if {$result eq ""} {
+    puts "drt: repair round $round dropped"
     break
   }
   set before [dict get [read_figures $out/drt_repair_$round.before.figures] setup_ns]

@@ -284,21 +284,38 @@ foreach lower $macros {
 }
 
 # Keep the symbol channels to their pin strips: each bank's capture and launch registers sit
-# in a strip along its pins, and the middle of the channel carries routes only.
+# in a strip of whole rows along its pins, and the rows between the strips carry routes only.
+# The strips are counted from the placed banks, which sit on the row grid.
 set channel_blockages {}
-set strip [expr {[dict get $halo_y symbol] + $pin_strip}]
+set strip_rows [expr {round($pin_strip / 3.78)}]
 foreach worker {0 1} {
-  if {$worker == 0} {
-    set y0 [expr {$core_y1 - $symbol_height - $symbol_channel + $strip}]
-  } else {
-    set y0 [expr {$core_y0 + $symbol_height + $strip}]
+  set lower ""
+  set upper ""
+  foreach slot $sram(symbol) {
+    lassign $slot bank - inst
+    if {($bank / 2) % 2 != $worker} continue
+    set box [$inst getBBox]
+    set pins_up [expr {[$inst getOrient] eq "MX"}]
+    if {$pins_up} {
+      set lower [expr {$lower eq "" ? [$box yMax] : max($lower, [$box yMax])}]
+    } else {
+      set upper [expr {$upper eq "" ? [$box yMin] : min($upper, [$box yMin])}]
+    }
   }
-  set y1 [expr {$y0 + $symbol_channel - 2 * $strip}]
-  if {$y1 <= $y0} continue
-  set box [list [um [expr {$cluster_x0 - $halo_x}]] [um $y0] [um [expr {$cluster_x0 + $cluster_width + $halo_x}]] [um $y1]]
+  set halo [um [dict get $halo_y symbol]]
+  set row_height [um 3.78]
+  set first [expr {($lower + $halo - [um $core_y0] + $row_height - 1) / $row_height + $strip_rows}]
+  set last [expr {($upper - $halo - [um $core_y0]) / $row_height - $strip_rows}]
+  if {$last <= $first} {
+    error "floorplan: symbol channel $worker has no rows between its pin strips"
+  }
+  set y0 [expr {[um $core_y0] + $first * $row_height}]
+  set y1 [expr {[um $core_y0] + $last * $row_height}]
+  set box [list [um [expr {$cluster_x0 - $halo_x}]] $y0 [um [expr {$cluster_x0 + $cluster_width + $halo_x}]] $y1]
   lappend keep_outs $box
   lappend channel_blockages $box
-  puts [format "floorplan: symbol channel %d kept to its pin strips, %.2f to %.2f um blocked" $worker $y0 $y1]
+  puts [format "floorplan: symbol channel %d kept to pin strips of %d rows, %d rows blocked between them" \
+    $worker $strip_rows [expr {$last - $first}]]
 }
 
 set row_count 0
@@ -350,6 +367,39 @@ foreach row [$block getRows] {
 puts "floorplan: cut $row_count rows into $segment_count segments"
 foreach box $channel_blockages {
   odb::dbBlockage_create $block {*}$box
+}
+
+# Check that the writer and packer strips kept their rows, and report the slot between each
+# cluster and window bank 0, which narrows with the die. A strip segment under the minimum
+# width is dropped without a word above.
+proc row_area {x0 y0 x1 y1} {
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area + double($dx) * $dy}]
+    }
+  }
+  return [expr {$area / [um 1] / [um 1]}]
+}
+if {$arrangement eq "split"} {
+  set strips [list writer [list $core_x0 [expr {$inner_window_x - $halo_x}]] \
+    packer [list [expr {$extrinsic_x + $extrinsic_width + $halo_x}] $core_x1]]
+  foreach {name span} $strips {
+    lassign $span x0 x1
+    set area [row_area [um $x0] [um [expr {$middle - 200}]] [um $x1] [um [expr {$middle + 200}]]]
+    puts [format "floorplan: %s strip %.2f um wide, %.0f um2 of rows within 200 um of the centre line" $name [expr {$x1 - $x0}] $area]
+    if {$area < 0.5 * ($x1 - $x0) * 400} {
+      error "floorplan: the $name strip lost its rows"
+    }
+  }
+  set slot [expr {$window_x - $cluster_x0 - $cluster_width}]
+  puts [format "floorplan: slot between cluster and window bank 0 %.2f um" $slot]
+  if {$slot < $halo_x} {
+    error "floorplan: the slot between cluster and window bank 0 is under $halo_x um"
+  }
 }
 
 # Keep logic out of the channel mouths with soft blockages, so that the memory buses can leave.

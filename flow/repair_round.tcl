@@ -188,16 +188,10 @@ proc hold_clock_tree {hold} {
 # new buffer is placed by its Steiner tree, which crosses the macro rows that the route has to
 # go round (pass 19, round 1: a buffer north of window bank 0 driving a load 170 um south of it
 # got 1,282 um of guides, and setup went from -2.017 to -6.242 ns).
-# On placement estimates no buffer is removed either. The estimate of the merged net crosses
-# the macro row that its route goes round (pass 31's ECO: with place9697 removed, an nand4_1
-# of worker 0's backward loop drove a mux 230 um south of it, 136 fF, 2.0 ns, and the round
-# went from -0.863 to -1.227 ns).
-proc repair_steps {hold_margin estimates} {
+proc repair_steps {hold_margin} {
   global routed_setup_margin routed_slew_margin routed_cap_margin
-  set removal [expr {$estimates ? "-skip_buffer_removal" : ""}]
   repair_design -match_cell_footprint -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-  repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering {*}$removal \
-    -match_cell_footprint
+  repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering -match_cell_footprint
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
 }
 
@@ -263,18 +257,26 @@ proc repair_round {label base {route incremental}} {
   # the repair changes. The nets that the repair changes are timed on their new global routes,
   # which go round the macros as the detailed route will. On Steiner wires (pass 18) the repair
   # put buffers on both sides of window bank 0 and the round went from -2.017 to -6.125 ns.
-  # With route set to full, the changed nets are timed on placement estimates instead, and the
-  # whole block is routed globally after the repair.
+  # With route set to full, the whole block is first routed globally afresh, wires and guides
+  # cleared, and the changed nets are timed on that route. Changed nets are never timed on
+  # placement estimates: pass 31's ECO round did so after RSZ-0074, removed a buffer whose
+  # merged net then went round a macro row, and lost 0.36 ns.
   set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
   foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  if {$route eq "incremental"} {
-    global_route -start_incremental -allow_congestion
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
+  if {$route ne "incremental"} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net clearGuides
+    }
+    global_route -allow_congestion -congestion_iterations 40 -congestion_report_file $base.congestion_before.rpt
   }
+  global_route -start_incremental -allow_congestion
+  estimate_parasitics -global_routing
   foreach corner $::corners {
     read_spef -corner $corner $base.before.$corner.spef
   }
@@ -291,27 +293,13 @@ proc repair_round {label base {route incremental}} {
     }
   }
 
-  # Repair on the extracted wires. If the global route of a changed net misses one of its pins, the repair stops (RSZ-0074 on
-  # the routed base of the 8.5 ns ECO, where cells had moved into the next gcell after their
-  # nets were routed). It then starts again with the changed nets on placement estimates.
-  # A round that times the changed nets on placement estimates (the ECO's) repairs hold with
-  # a wider margin, because their routes differ from the estimate (pass 22, ECO round 2: hold
-  # -0.048 ns at fast on window-bank write data repaired to +0.03 ns). The base's round keeps
-  # its guides and its margin: a margin of 0.1 ns there took 129 hold buffers into the pin
-  # channels, the legalizer moved them out of reach, and the incremental global route ended
-  # congested (pass 26, GRT-0116).
-  set hold [expr {$route eq "incremental" ? $::hold_margin : $::routed_hold_margin}]
-  if {$route ne "incremental"} {
-    repair_steps $hold 1
-  } elseif {[catch {repair_steps $hold 0} message]} {
-    puts "$label: $message"
-    puts "$label: the changed nets are timed on placement estimates from here"
-    estimate_parasitics -placement
-    foreach corner $::corners {
-      read_spef -corner $corner $base.before.$corner.spef
-    }
-    repair_steps $hold 1
-  }
+  # Repair on the extracted wires. If the global route of a changed net misses one of its pins,
+  # the repair stops (RSZ-0074 on the routed base of the 8.5 ns ECO, where cells had moved into
+  # the next gcell after their nets were routed), and the round fails. The ECO then runs it
+  # again with the full route. The base's round keeps its hold margin: a margin of 0.1 ns there
+  # took 129 hold buffers into the pin channels, the legalizer moved them out of reach, and the
+  # incremental global route ended congested (pass 26, GRT-0116).
+  repair_steps $::hold_margin
 
   # Legalize the new and resized cells around the locked ones. Buffers that the repair
   # removed are gone from the block, so cells are found by name.
@@ -334,26 +322,18 @@ proc repair_round {label base {route incremental}} {
   puts "$label: [dict size $touched] cells changed"
 
   # Route the changed nets globally and clear every signal wire for the detailed route. For a
-  # global route of the whole block the wires and the stored guides go first: with the routed
-  # wires in place the global router wrote no guides, and the detailed route followed the old
-  # ones (pass 22, ECO round 1: 45 Metal5 shorts against the grid over symbol bank 4).
+  # global route of the whole block the wires and the stored guides went first, above: with the
+  # routed wires in place the global router wrote no guides, and the detailed route followed the
+  # old ones (pass 22, ECO round 1: 45 Metal5 shorts against the grid over symbol bank 4).
   # Each global_route call sets the congestion switch again, so the end of the incremental
   # route allows congestion too. Without it the update stopped on a few congested gcells after
   # the legalizer had moved 390 cells (release run of c1c7574, GRT-0116), and the detailed route
   # below takes such overflow as it does after the base's global route.
-  if {$route eq "incremental"} {
-    global_route -end_incremental -allow_congestion -congestion_report_file $base.congestion.rpt
-  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $base.congestion.rpt
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    if {$route ne "incremental" && ![$net isSpecial]} {
-      $net clearGuides
-    }
-  }
-  if {$route ne "incremental"} {
-    global_route -allow_congestion -congestion_iterations 40 -congestion_report_file $base.congestion.rpt
   }
   route_detail $base.drt_violations.rpt
   set antenna [repair_antenna_rounds $base.antennas $base.drt_violations.rpt 4]

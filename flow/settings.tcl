@@ -73,7 +73,7 @@ set window_corridor 120.0
 set east_corridor 0.0
 set edge_corridor 40.0
 set edge_strip 240.0
-set packer_strip 200.0
+set packer_strip 210.0
 set pair_gap 80.0
 set mouth_depth 60.0
 set row_min_width 160.0
@@ -143,9 +143,7 @@ set routed_repair_rounds 1
 
 # Repair on routed wires also aims under the slew and capacitance limits, because the
 # detailed route that follows changes the wires of nets that the repair never touched (pass 22:
-# 10 slew and 16 capacitance pins over after the base's round). ECO rounds, which route the
-# block afresh, repair hold with a wider margin.
-set routed_hold_margin 0.08
+# 10 slew and 16 capacitance pins over after the base's round).
 set routed_slew_margin 20
 set routed_cap_margin 20
 
