@@ -5,7 +5,9 @@ Design review
 The plan was reviewed before any design work against the requirements alone.
 Each fault below was shown with a concrete failing case, and the plan and the
 specification carry its fix. Rows R1 to R12 come from the first review, and
-rows S1 to S3 from a second review of the revised plan. Work that later
+rows S1 to S3 from a second review of the revised plan. Rows F1 to F5 come
+from a review of the split macro arrangement of release 1.1, against the
+requirements and the floorplan sections of the plan alone. Work that later
 changes the architecture is reviewed in the same way and added here.
 
 .. list-table::
@@ -182,3 +184,47 @@ changes the architecture is reviewed in the same way and added here.
        only beats left over from a frame cut short by reset are discarded.
      - bench run ``output_reset``, whose deframer keeps the first frame
        after the reset whole
+   * - F1
+     - With the extrinsic banks 200 um in from the east core edge, the packer
+       strip's row segments are 159.84 um wide, under the 160 um minimum, and
+       the floorplan drops them in all 140 rows beside the banks. About
+       10,600 um\ :sup:`2` of rows remain for the packer and the 35 ``out_``
+       port registers, so the packer spills into both workers' regions.
+     - serious
+     - The packer strip is 210 um (169.92 um segments), and the floorplan
+       script stops when the writer or packer strip loses its rows.
+     - ``flow/floorplan.tcl`` seen to stop on the 200 um strip (``packer
+       strip lost its rows``), and the floorplan log of pass 33
+   * - F2
+     - The symbol channel's blockage was computed from the unsnapped bank
+       positions and removed 6 rows, so each pin strip had 7 rows
+       (26.46 um) and about 68% of it was needed for its bank's registers,
+       hold cells and bank selection.
+     - minor
+     - The strips are counted in whole rows from the placed banks: 8 rows,
+       4 rows blocked, 8 rows.
+     - floorplan log of pass 33 (``pin strips of 8 rows, 4 rows blocked``)
+   * - F3
+     - The slot between a symbol cluster and window bank 0 takes what is left
+       of the core width, so it narrows with the cell area: below about
+       627,000 um\ :sup:`2` of cells it is under 40 um and the AHB nets
+       cannot leave the north band, and below 568,000 um\ :sup:`2` the
+       macros overlap.
+     - minor
+     - The floorplan script reports the slot and stops below 40 um.
+     - floorplan log of pass 33 (59.68 um)
+   * - F4
+     - The AHB port registers are placed in the rows nearest their pins,
+       158.76 um below them across window bank 0, while their nets go round
+       the bank's end, up to about 950 um.
+     - minor
+     - None yet. The AHB budgets (9 ns in, 10 ns out at 20 ns) absorb the
+       delay, and the plan states where the nets run.
+     - sign-off ``slack`` of pass 33 on the ``hclk`` ports
+   * - F5
+     - The plan's clock script checks clock-path slew, but no limit is
+       stated.
+     - minor
+     - The plan states that the SDC sets no clock-path slew limit and that
+       the sign-off clock check holds every clock pin to 150 ps at typical.
+     - sign-off ``clocks`` of pass 33

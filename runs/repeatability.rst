@@ -1,0 +1,67 @@
+Repeatability of the flow
+=========================
+
+Earlier passes scattered by more than 1 ns of setup slack at global route
+between runs of the same commit (``runs/thread-count.rst``). This record finds
+the stage at which two runs of ``567e6a6`` (the split arrangement) part.
+
+Every stage was run from a copy of the previous stage's database, each run in
+a folder of its own, and the databases were compared byte for byte and by a
+dump of every instance's name, master, location and orientation. The stage
+scripts were run directly, with the inputs that their content stamps list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 36
+
+   * - Stage and runs
+     - Threads
+     - Same database
+     - Note
+   * - synthesis, pass 31 and pass 32
+     - 1
+     - yes
+     - ``synth.v`` hashes alike (``5aa4f670``)
+   * - global placement, two runs
+     - 3 and 3
+     - yes
+     - 0 of 46,559 instances moved, 114 iteration rows alike
+   * - global placement, two runs
+     - 1 and 1
+     - yes
+     - the same database as at 3 threads
+   * - global placement, pass 32 against the runs above
+     - 7 against 3
+     - yes
+     - ``5_1_gpl.odb`` hashes alike (``335d5181``)
+   * - placement and its repair, two runs
+     - 3 and 3
+     - yes
+     - 0 of 50,229 instances moved
+   * - placement and its repair, pass 32 against the runs above
+     - 7 against 3
+     - no
+     - the repair's result depends on the thread count
+   * - clock tree, pass 32 and a second run from its placement
+     - 7 and 7
+     - yes
+     - ``7_cts.odb`` hashes alike (``97778de2``)
+   * - global route and its repair, pass 32 and a second run
+     - 7 and 7
+     - yes
+     - ``8_1_route.odb`` hashes alike (``ace20b5e``)
+
+Each global placement ends at iteration 1,116 with overflow 0.0991 and HPWL
+2.313537e+06 um, and prints the same timing-driven figures (worst slack
+-9e-09, delta area +3.43%). Both placement repairs at 3 threads end at
++0.708 ns setup and +0.043 ns hold at fast, as pass 32's at 7 threads does,
+although the databases differ.
+
+So at a fixed thread count the flow repeats up to global route, and global
+placement repeats at any thread count. The flow keeps its pins (7 threads from
+global placement to global route, 8 from detailed route), and the release
+figures are those of the release run itself.
+
+Not run: a second detailed route. The scatter of earlier passes is not
+explained here. Those passes moved hand-off, start and extrinsic output
+registers after global placement, and the flow no longer does.
