@@ -4,14 +4,14 @@ set box_limit 200.0
 set report_lines {}
 set failures {}
 
-# Print a line and keep it for the report file.
+# Print and keep a report line
 proc say {line} {
   global report_lines
   puts $line
   lappend report_lines $line
 }
 
-# Write the report and the verdict, then exit on failure.
+# Write the verdict and the report
 proc finish {} {
   global check failures report_lines
   if {[llength $failures] > 0} {
@@ -29,8 +29,8 @@ proc finish {} {
   }
 }
 
-# Stop the walk at flip-flops, latches, clock gates and macros.
-proc is_stop {inst} {
+# Tell sequential cells and macros from logic
+proc is_sequential {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isSequential]} {
     return 1
@@ -43,22 +43,23 @@ proc is_stop {inst} {
   return 0
 }
 
-# Collect the combinational cells reached from nets, forward through loads or
-# backward through drivers.
+# Collect a logic cone
+# The walk goes forward through loads or backward through drivers and stops at
+# every sequential cell and macro.
 proc logic_cone {nets direction} {
   set cells [dict create]
   set seen [dict create]
+  set from [expr {$direction eq "forward" ? "INPUT" : "OUTPUT"}]
+  set onward [expr {$direction eq "forward" ? "OUTPUT" : "INPUT"}]
   while {[llength $nets] > 0} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
     if {[dict exists $seen $net] || [$net getSigType] in {POWER GROUND}} continue
     dict set seen $net 1
-    set from [expr {$direction eq "forward" ? "INPUT" : "OUTPUT"}]
-    set onward [expr {$direction eq "forward" ? "OUTPUT" : "INPUT"}]
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne $from} continue
       set inst [$iterm getInst]
-      if {[dict exists $cells $inst] || [is_stop $inst]} continue
+      if {[dict exists $cells $inst] || [is_sequential $inst]} continue
       dict set cells $inst 1
       foreach next [$inst getITerms] {
         if {[$next getIoType] eq $onward && [$next getNet] ne "NULL"} {
@@ -70,7 +71,7 @@ proc logic_cone {nets direction} {
   return $cells
 }
 
-# Take a percentile of a sorted list, between neighbouring ranks.
+# Interpolate a percentile of a sorted list
 proc percentile {values fraction} {
   set position [expr {$fraction * ([llength $values] - 1)}]
   set low [expr {int(floor($position))}]
@@ -79,13 +80,33 @@ proc percentile {values fraction} {
   return [expr {[lindex $values $low] * (1.0 - $weight) + [lindex $values $high] * $weight}]
 }
 
-# Measure a net by its routed wire, else its global-route guides, else its pins.
-# A guide box is one gcell wide, so its length less its width is the span
+# Measure a net by its routed wire, else its global-route guides, else its pins
+# The wire is walked path by path, because dbWire getLength returns a pointer in
+# Tcl. A guide box is one gcell wide, so its length less its width is the span
 # between the centres of its end gcells. Via and pin guides add nothing.
 proc net_length {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    return [list [$wire getLength] routed]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set length 0
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      set point [$path cget -point]
+      set x [$point getX]
+      set y [$point getY]
+      while {[$paths getNextShape $shape]} {
+        set point [$shape cget -point]
+        incr length [expr {abs([$point getX] - $x) + abs([$point getY] - $y)}]
+        set x [$point getX]
+        set y [$point getY]
+      }
+    }
+    $paths -delete
+    $path -delete
+    $shape -delete
+    return [list $length "routed wire"]
   }
   set guides [$net getGuides]
   if {[llength $guides] > 0} {
@@ -96,7 +117,7 @@ proc net_length {net} {
       set short [expr {min([$box dx], [$box dy])}]
       incr length [expr {$long - $short}]
     }
-    return [list $length guides]
+    return [list $length "route guides"]
   }
   set xs {}
   set ys {}
@@ -112,10 +133,10 @@ proc net_length {net} {
   }
   set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [list $length hpwl]
+  return [list $length "pin half-perimeter"]
 }
 
-# Measure one loop and record what is out of bounds.
+# Measure one loop
 proc measure_loop {worker recursion} {
   global block check box_limit failures um
   set label "worker $worker $recursion"
@@ -125,7 +146,7 @@ proc measure_loop {worker recursion} {
   set registers {}
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {[string first $prefix $name] == 0 && [[$inst getMaster] isSequential]} {
+    if {[string first $prefix $name] == 0 && [is_sequential $inst]} {
       lappend registers $inst
     }
   }
@@ -135,7 +156,7 @@ proc measure_loop {worker recursion} {
     return
   }
 
-  # Intersect the cones between Q and D
+  # Intersect the cones from Q and to D
   # Only the D pin is followed, because the scan input can come from another
   # loop register through hold buffers that are not part of the recursion.
   set outputs {}
@@ -206,7 +227,7 @@ proc measure_loop {worker recursion} {
     }
   }
 
-  # Find the longest net inside the loop
+  # Find the longest loop net
   set longest ""
   foreach inst [dict keys $loop] {
     foreach iterm [$inst getITerms] {
@@ -228,7 +249,7 @@ proc measure_loop {worker recursion} {
   }
   lassign $longest net length measure driver
 
-  say [format "%s: %s: %d registers, %d cells, 10-90%% box %.1f x %.1f um at (%.1f %.1f), full box %.1f x %.1f um at (%.1f %.1f), macros %s, longest net %s %.1f um by %s, driven by %s" \
+  say [format "%s: %s: %d registers, %d cells, 10-90%% box %.1f x %.1f um at (%.1f %.1f), full box %.1f x %.1f um at (%.1f %.1f), macros %s, longest net %s %.1f um (%s), driven by %s" \
     $check $label [llength $registers] [dict size $loop] $width $height $x10 $y10 \
     [expr {($x1 - $x0) / $um}] [expr {($y1 - $y0) / $um}] [expr {$x0 / $um}] [expr {$y0 / $um}] \
     [expr {[llength $macros] ? [join $macros " "] : "none"}] \
@@ -239,7 +260,8 @@ proc measure_loop {worker recursion} {
     lappend failures [format "%s box %.1f x %.1f um over %.0f x %.0f um" $label $width $height $box_limit $box_limit]
   }
   if {[llength $macros] > 0} {
-    lappend failures "$label overlaps [llength $macros] macros"
+    set noun [expr {[llength $macros] == 1 ? "macro" : "macros"}]
+    lappend failures "$label overlaps [llength $macros] $noun"
   }
 }
 
@@ -258,6 +280,10 @@ if {[catch {read_db $database} message]} {
   finish
 }
 set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  lappend failures "$database holds no block"
+  finish
+}
 set um [expr {double([$block getDbUnitsPerMicron])}]
 say "$check: database $database"
 
