@@ -56,7 +56,7 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
   set antenna_nets [dict get $result antenna]
   set markers [dict get $result markers]
   set worst_hold [expr {min([dict get $result hold_slow], [dict get $result hold_fast])}]
-  if {[dict get $result setup_ns] >= 0 && $worst_hold >= 0} break
+  if {[dict get $result setup_ns] >= 0 && $worst_hold >= 0 && $antenna_nets == 0} break
 }
 
 file copy -force $database $out/8_2_drt.odb

@@ -72,14 +72,18 @@ proc put_near {inst x y direction {spread 2}} {
 
 # Place every SRAM capture flop beside the data output that it captures, on the pin side of
 # the macro just outside its halo. Far from the pins, the macro's outputs drive long wires
-# above their 64 fF limit and eat into the read margin.
+# above their 64 fF limit and eat into the read margin. Place every register that drives an
+# SRAM input and nothing else beside that input too: a register left to the placer drove
+# symbol bank 7's A_MEN through a buf_2 500 um away, at 0.622 ns against the pin's 0.595 ns
+# slew limit (pass 33).
 set pinned {}
+set launch_count 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
   set halo [$macro getHalo]
   foreach iterm [$macro getITerms] {
-    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    if {[set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
@@ -89,17 +93,29 @@ foreach macro [$block getInsts] {
       set y [expr {[$box yMax] + [$halo yMax]}]
       set direction 1
     }
-    foreach load [$net getITerms] {
-      set flop [$load getInst]
-      if {[$load isOutputSignal] || [[$load getMTerm] getName] ne "D"} continue
-      if {![string match sg13g2_*df* [[$flop getMaster] getName]]} continue
-      if {[put_near $flop $pin_x $y $direction]} {
-        lappend pinned $flop
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set flop [$load getInst]
+        if {[$load isOutputSignal] || [[$load getMTerm] getName] ne "D"} continue
+        if {![string match sg13g2_*df* [[$flop getMaster] getName]]} continue
+        if {[put_near $flop $pin_x $y $direction]} {
+          lappend pinned $flop
+        }
+      }
+    } elseif {[$iterm isInputSignal] && [llength [$net getITerms]] == 2} {
+      foreach driver [$net getITerms] {
+        set flop [$driver getInst]
+        if {![$driver isOutputSignal] || ![string match sg13g2_*df* [[$flop getMaster] getName]]} continue
+        if {[$flop getPlacementStatus] eq "FIRM"} continue
+        if {[put_near $flop $pin_x $y $direction]} {
+          lappend pinned $flop
+          incr launch_count
+        }
       }
     }
   }
 }
-puts "gpl: [llength $pinned] SRAM capture flops placed at their macros' pins"
+puts "gpl: [expr {[llength $pinned] - $launch_count}] SRAM capture flops and $launch_count launch flops placed at their macros' pins"
 
 # Place the registers on the ports beside their pins: flops that take an input port directly
 # and flops that drive an output port directly.

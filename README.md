@@ -116,25 +116,28 @@ steps and takes about 8 minutes on 8 cores.
 Flow stages are make targets, each writing a database under `build/flow/`:
 `synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `grt`, then `cts`,
 `route`, `drt` (detailed route and antenna repair, then as many timing
-repair rounds on the extracted wires as `routed_repair_rounds` sets, one by
+repair rounds on the extracted wires as `routed_repair_rounds` sets, two by
 default, each keeping the stored global route), `finish`, `gds` and `views`.
 `make eco` times a copy of the routed base at 8.5 ns and repairs it in
 rounds (one by default, `ECO_ROUNDS`), each in a session of its own that
 routes the changed nets globally on top of the stored guides, as the base's
 routed round does, and every signal net in detail (`build/eco/`, round table
-`rounds.txt`), with the
-budget check `checks/eco_budget.tcl`, and `make eco-views` writes the ECO's
-views. A stage reruns only when the content of its inputs changes. OpenROAD
-runs on 8 threads, and on 7 from global placement to global route. Global
-placement does not repeat exactly, and the setup slack scatters by more than
-1 ns between runs of the same commit (`runs/thread-count.rst`).
+`rounds.txt`). A round whose repair or route fails on the stored guides runs
+again on a fresh global route of the block. Changed nets are always timed on
+global routes, never on placement estimates. The budget check is
+`checks/eco_budget.tcl`, and `make eco-views` writes the ECO's views. A stage
+reruns only when the content of its inputs changes. OpenROAD runs on 8
+threads, and on 7 from global placement to global route. At these counts two
+runs of the same commit give the same databases up to global route
+(`runs/repeatability.rst`).
 `make signoff` builds both revisions to GDS and views, runs the sign-off
 command on `signoff/sctcm_dec.toml` and `signoff/sctcm_dec_eco.toml` side by
 side (logs in `build/signoff/`), the floorplan
-check on both databases, and `checks/run_all.sh` on each, the project's own
-checks of what the command does not measure (reset simulation in four states,
-scan shift through every chain, clock insertion and skew over the flip-flop
-and SRAM clock pins). `make views` also reads each view back with
+check on both databases, the recursion loop boxes (`checks/loop_box.tcl`) on
+the placed, globally routed and final databases, and `checks/run_all.sh` on
+each revision, the project's own checks of what the command does not measure
+(reset simulation in four states, scan shift through every chain, clock
+insertion and skew over the flip-flop and SRAM clock pins). `make views` also reads each view back with
 `checks/views_readback.tcl`. The block is flat, so
 no timing script across levels is needed.
 
