@@ -251,7 +251,16 @@ global route). The bound is 200 by 200 um.
      - 306 x 125 \*, 396 um
      - 349 x 60, 554 um
 
-No trial keeps all four loops within the bound. The backward loops of the
+No trial keeps all four loops within the bound. One more trial (c10, on
+``3aae20b``, 2 threads) drew each loop's cells together after global
+placement, scaling their positions about the loop's median so that the middle
+80% fit in 160 um. After legalization three loops were within the bound
+(161 x 79, 159 x 83 and 172 x 72 um) and worker 1's backward loop nearly so
+(211 x 95 um), but the rest of each worker was pulled apart: setup went to
+-0.446 ns after placement and -1.176 ns after the clock tree (the split
+arrangement without it: +0.683 and +0.707 ns), and the global route overflowed
+in 2,500 gcells (-23.4 ns before repair). It was stopped, and the flow does not
+draw the loops in. The backward loops of the
 ``split`` arrangement lie in the 164 um band between the symbol cluster and
 window bank 1 and stretch along it, and a forward loop often spans the
 extrinsic bank's corner. Timing does not follow the box: c5 meets 8.8 ns by

@@ -50,6 +50,13 @@ scripts were run directly, with the inputs that their content stamps list.
      - 7 and 7
      - yes
      - ``8_1_route.odb`` hashes alike (``ace20b5e``)
+   * - the whole flow, pass 33 (``3aae20b``) and pass 34 (``c29085e``),
+       each a make signoff in a clean checkout
+     - 7 and 8, as the Makefile pins them
+     - yes
+     - every stage database alike, through the base's ``final.odb``
+       (``54790a1b``) and the ECO's ``final.odb`` (``b03222ac``); the two
+       commits differ only in a check script
 
 Each global placement ends at iteration 1,116 with overflow 0.0991 and HPWL
 2.313537e+06 um, and prints the same timing-driven figures (worst slack
@@ -57,11 +64,10 @@ Each global placement ends at iteration 1,116 with overflow 0.0991 and HPWL
 +0.708 ns setup and +0.043 ns hold at fast, as pass 32's at 7 threads does,
 although the databases differ.
 
-So at a fixed thread count the flow repeats up to global route, and global
-placement repeats at any thread count. The flow keeps its pins (7 threads from
+So at a fixed thread count the whole flow repeats, detailed route, routed
+round and ECO included, and global placement repeats at any thread count. The flow keeps its pins (7 threads from
 global placement to global route, 8 from detailed route), and the release
 figures are those of the release run itself.
 
-Not run: a second detailed route. The scatter of earlier passes is not
-explained here. Those passes moved hand-off, start and extrinsic output
+The scatter of earlier passes is not explained here. Those passes moved hand-off, start and extrinsic output
 registers after global placement, and the flow no longer does.

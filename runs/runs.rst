@@ -480,13 +480,49 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - 0
      - -0.74 / -8.8 after repair; routed -1.359 / -57.6, after the round -0.563 / -10.1, 0 router markers, 0 antenna nets; ECO -0.863 to -1.227 / -29.0, with ``e046a80`` (trial) -0.732 / -26.3
      - 60.5% at the end
+   * - trials a, b, b2, c, c2, c4, c5, c6, c10
+     - pass 31's netlist (``df90f78``), flow of ``567e6a6`` and ``3aae20b`` with one setting changed each
+     - global route (a and b2 stopped in it, c10 stopped after it)
+     - 41,178
+     - a -4.952 / -187.7; c5 +0.620 / 0 (others in ``arrangements.rst``)
+     - not read
+     - b 422, c 305, c2 to c6 0, c10 2,500
+     - after repair: b -3.299, c -0.843, c2 -0.142, c4 -0.116, c5 +0.523, c6 -0.075
+     - not read
+   * - pass 32
+     - ``567e6a6``, ``make -j2 signoff`` in a clean checkout
+     - detailed route (stopped in the routed round)
+     - 41,178
+     - +0.708 / 0
+     - +0.043
+     - 0
+     - +0.489 after repair (+0.189 at 8.5 ns); routed -0.138 / -0.3, hold -0.028 at fast
+     - not read
+   * - pass 33
+     - ``3aae20b``, ``make -j2 signoff`` in a clean checkout
+     - GDS, views, ECO and sign-off of both revisions
+     - 41,178
+     - +0.683 / 0
+     - +0.049
+     - 0
+     - +0.459 after repair (+0.159 at 8.5 ns); routed -0.197, after the round -0.030 / -0.03, 1 antenna net; ECO +0.057 at 8.5 ns, 0.22%
+     - not read
+   * - pass 34
+     - ``c29085e``, ``make -j2 signoff`` in a clean checkout (release 1.1)
+     - GDS, views, ECO and sign-off of both revisions
+     - 41,178
+     - +0.683 / 0
+     - +0.049
+     - 0
+     - the same databases as pass 33
+     - not read
 
 Records: the first placement (run 1) in ``first-placement.rst``, the global
 routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
 the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
 in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, passes 7 to
-11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 22 in ``placement-crossings.rst``, passes 25a to 27 in ``backward-loop.rst``, runs 28a to 28d and the ECO rounds that keep the other wires in ``thread-count.rst``, pass 28 in ``pass-28.rst``, passes 30 and 31 (release 1.0) in ``release-1.0.rst``, pass 22's ECO in ``eco-pass22.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
+11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 22 in ``placement-crossings.rst``, passes 25a to 27 in ``backward-loop.rst``, runs 28a to 28d and the ECO rounds that keep the other wires in ``thread-count.rst``, pass 28 in ``pass-28.rst``, passes 30 and 31 (release 1.0) in ``release-1.0.rst``, the macro arrangement trials in ``arrangements.rst``, passes 32 to 34 (release 1.1) in ``release-1.1.rst``, the repeatability of the flow in ``repeatability.rst``, pass 22's ECO in ``eco-pass22.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
 ``eco-pass15.rst`` and ``eco-pass20.rst``, the
 register names that the ``rtl`` comparison paired wrongly in
 ``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in

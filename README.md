@@ -8,50 +8,48 @@ edge, a 32-bit decoded output on the east edge and an AHB-Lite register slave
 on the north edge. The base revision is timed at 8.8 ns, and a timing ECO on
 its routed database is to reach 8.5 ns.
 
-![Routed layout of pass 31, release 1.0](runs/img/final_pass31.png)
+![Routed layout of pass 34, release 1.1](runs/img/final_pass34.png)
 
-Release 1.0 is commit `df90f78`. Its run, pass 31, is `make -j2 signoff` in a
-clean checkout, and it built both revisions from synthesis to GDS and hand-off
-views, ran the sign-off command on each and the project's own checks on each
-database (`runs/release-1.0.rst`). The run was started on `12c9325`, whose
-routed round failed and was dropped, and was taken on in the same checkout
-from the detailed-route stage with `df90f78`, which changes only the routed
-round.
+Release 1.1 is commit `c29085e`. Its run, pass 34, is `make -j2 signoff` in a
+clean checkout, run once without a stop: it built both revisions from
+synthesis to GDS and hand-off views, ran the sign-off command on each and the
+project's own checks on each database (`runs/release-1.1.rst`). Each worker's
+datapath now lies in one region that both its window banks face, with the
+symbol channels kept to their pin strips (`runs/arrangements.rst`), and the
+flow repeats exactly at its thread counts (`runs/repeatability.rst`).
 
 The block is **not signed off**: neither revision passes the sign-off
-command. What is open stays in `signoff/pending` with its figure and cause.
+command. With the pending rows for the misses below, `signoff run --record`
+on the release databases gives SIGNOFF OPEN on both (base: 26 passed, open
+antenna, slack and electrical; ECO: 29 passed, open electrical). What is open
+stays in `signoff/pending` with its figure and cause.
 
-- Base setup at 8.8 ns: -0.563 ns at the slow corner on 53 endpoints (TNS
-  -10.1 ns), in worker 1's backward recursion. Each backward loop is laid out
-  as a thin strip in its symbol channel, so cells that have no larger size
-  (`o21ai_1`, `nand4_1`, `a22oi_1`) drive long wires, some across a macro
-  row, and the placement scatters between runs of the same commit
-  (`runs/thread-count.rst`). The best routed figure is -0.442 ns (pass 28).
-  Hold is met.
-- Base slew: 3 pins over at the slow corner (worst 2.636 ns against 2.507 ns).
-- ECO setup at 8.5 ns: the round went from -0.863 to -1.227 ns, while TNS
-  went from -41.2 to -29.0 ns and hold was met. Its repair ran on placement
-  estimates, after the global router could not follow one net (RSZ-0074),
-  and removed a buffer, so an `nand4_1` of worker 0's backward loop came to
-  drive a mux across the macro row (136 fF, 2.0 ns). `e046a80`, after the
-  release, removes no buffer on placement estimates, and its round on pass
-  31's base reached -0.732 ns with hold met (a trial, not signed off). The
-  best ECO figure is -0.588 ns with hold met, one round on pass 28's base
-  (`runs/pass-28.rst`).
-- ECO slew: 1 SRAM data pin over at the slow corner by 0.3 ps.
-- The release run's base verdict also failed on the pending row of pass 28's
-  antenna net, which found nothing to cover, and the ECO's on its record
-  check, because `runs/signoff.csv` held pass 28's ECO. The row is gone, and
-  the file was renewed from the release databases with `--record`.
+- Base setup at 8.8 ns: -0.030 ns on one endpoint of 15,262, the packer's
+  beat select (`packer_beat[5]` to `out_data[18]`), a fan-out that placement
+  repair built from `buf_1` and `buf_2` cells and that the routed round, which
+  only sizes cells, could not finish. Hold is met (+0.042 ns at fast).
+- Base antenna: one net (`net15186`, Metal3, ratio 442 against 200) left
+  after the routed round's four diode rounds.
+- Slew: symbol bank 7's `A_MEN` at 0.622 ns (base) and 0.613 ns (ECO)
+  against the pin's 0.595 ns, driven by a `buf_2` 500 um away.
+- The ECO meets 8.5 ns: +0.057 ns setup and +0.038 ns hold at fast after one
+  round of 115 cells (0.22%), equivalent to the base, with DRC, LVS and
+  antennas clean. Only the slew pin above keeps it from signing off.
+- The recursion loops are not compact: no loop keeps its cells within 200 by
+  200 um (`checks/loop_box.tcl`), although the loops meet timing.
+
+`bcdfc63`, after the release, runs up to two routed rounds on the base and
+places every register that drives only an SRAM input beside that input.
 
 The RTL is frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
-The figures are pass 31's, release 1.0 (`df90f78`): from `signoff run` on
+The figures are pass 34's, release 1.1 (`c29085e`): from `signoff run` on
 each revision's final database in the run's `make signoff` and in the
-`--record` runs that wrote `runs/signoff.csv`, from `checks/run_all.sh` and
-`flow/check_floorplan.tcl` in the same run, and from the flow's logs.
+`--record` runs that wrote `runs/signoff.csv`, from `checks/run_all.sh`,
+`checks/loop_box.tcl` and `flow/check_floorplan.tcl` in the same run, and from
+the flow's logs.
 
 | Target | Limit | Base (8.8 ns) | ECO (8.5 ns) |
 |---|---|---|---|
@@ -59,33 +57,34 @@ each revision's final database in the run's `make signoff` and in the
 | Frame period, one worker | at most 19,200 cycles | 17,105 cycles (`tb/run_workers1.sh`) | same RTL |
 | Bit-exact with the model | every decoded bit | 9 frames x 4 variants exact | same RTL |
 | Line and branch coverage | 90% | 99.38% and 98.60% | same RTL |
-| Mutants caught | 85% of all, 70% of control | 28 of 30 (93.3%), 16 of 20 (80%) (`runs/verification.rst`) | 28 of 30, 16 of 20 |
+| Mutants caught | 85% of all, 70% of control | 28 of 30, 17 of 20 (`runs/verification.rst`) | same draw |
 | Cells after synthesis | about 31,000 planned | 41,178 | 41,178 |
 | SRAM macros | 14 | 14 | 14 |
 | Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | same |
 | Starting utilization | 52% | 51.96% | same |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | same |
-| Setup, slow corner | no negative slack | -0.563 ns (53 endpoints, TNS -10.1 ns) | -1.227 ns (113 endpoints, TNS -29.0 ns) |
-| Hold, every corner | no negative slack | met (+0.003 ns at fast) | met (+0.013 ns at fast) |
-| Setup at 8.5 ns on the base | for the ECO | -0.863 ns (168 endpoints, TNS -41.2 ns), extracted | |
-| Clock insertion, slow corner | at most 3.0 ns | 2.165 to 2.676 ns (`checks/clock_tree.tcl`) | 2.168 to 2.668 ns |
-| Clock skew, slow corner | at most 0.6 ns | 0.511 ns (flip-flop and SRAM pins) | 0.500 ns |
+| Setup, slow corner | no negative slack | -0.030 ns (1 endpoint) | +0.057 ns |
+| Hold, every corner | no negative slack | met (+0.042 ns at fast) | met (+0.038 ns at fast) |
+| Setup at 8.5 ns on the base | for the ECO | -0.330 ns (2 endpoints, TNS -0.4 ns), extracted | |
+| Clock insertion, slow corner | at most 3.0 ns | 1.977 to 2.370 ns (`checks/clock_tree.tcl`) | 1.941 to 2.345 ns |
+| Clock skew, slow corner | at most 0.6 ns | 0.393 ns (flip-flop and SRAM pins) | 0.404 ns |
 | Clock-pin slew | at most 150 ps at typical | no pin over | no pin over |
-| Slew, capacitance, fanout | within the limits | 3 slew pins over at slow (worst 2.636 against 2.507 ns) | 1 slew pin over at slow (0.5955 against 0.5952 ns) |
-| Static IR drop | at most 3% per rail | 0.14% VDD, 0.86% VSS | 0.14% VDD, 0.89% VSS |
-| Power (workload, typical) | none | 113.9 mW | 118.0 mW |
+| Slew, capacitance, fanout | within the limits | 1 slew pin over at slow (0.622 against 0.595 ns) | 1 slew pin over at slow (0.613 against 0.595 ns) |
+| Static IR drop | at most 3% per rail | 0.12% VDD, 0.56% VSS | 0.12% VDD, 0.57% VSS |
+| Power (workload, typical) | none | 108.8 mW | 112.6 mW |
 | DRC and LVS | clean | clean | clean |
-| Antenna | clean | clean | clean |
+| Antenna | clean | 1 net over | clean |
 | `rtl` and `equiv` comparison | pass | pass | `equiv` against the base netlist and `rtl` pass |
-| ECO budget | at most 3% of instances | | 0.31% (163 of 53,231 cells), `checks/eco_budget.tcl` passes |
+| ECO budget | at most 3% of instances | | 0.22% (115 of 52,257 cells), `checks/eco_budget.tcl` passes |
+| Recursion loop boxes | 200 x 200 um, no macro inside | 248 x 83 to 456 x 45 um, one over a macro | same |
 
 `checks/run_all.sh` passes all ten of the project's checks on each revision
 in the run: the four-state reset simulation on the RTL, the synthesized and
 the final netlist, the scan shift through all eight chains, and the clock
-tree at every corner in both modes (base skew 0.511, 0.440 and 0.380 ns at
-slow, typical and fast, ECO 0.500, 0.439 and 0.379 ns).
-`flow/check_floorplan.tcl` passes on both final databases. Both revisions'
-views were built by make and read back (`checks/views_readback.tcl`).
+tree at every corner in both modes (base skew 0.393, 0.313 and 0.271 ns at
+slow, typical and fast, ECO 0.404, 0.297 and 0.252 ns). `flow/check_floorplan.tcl` passes on both
+final databases. Both revisions' views were built by make and read back
+(`checks/views_readback.tcl`).
 
 The five mutants that survive at `8e4bf72` besides the one proved equivalent
 are listed as bench weaknesses in `runs/verification.rst`, with their proof
@@ -128,8 +127,8 @@ global routes, never on placement estimates. The budget check is
 `checks/eco_budget.tcl`, and `make eco-views` writes the ECO's views. A stage
 reruns only when the content of its inputs changes. OpenROAD runs on 8
 threads, and on 7 from global placement to global route. At these counts two
-runs of the same commit give the same databases up to global route
-(`runs/repeatability.rst`).
+runs of the same commit give the same databases at every stage, the ECO
+included (`runs/repeatability.rst`).
 `make signoff` builds both revisions to GDS and views, runs the sign-off
 command on `signoff/sctcm_dec.toml` and `signoff/sctcm_dec_eco.toml` side by
 side (logs in `build/signoff/`), the floorplan
