@@ -75,12 +75,12 @@ Footprint and pins
 ==================
 
 The die is a 1.5:1 rectangle derived from the synthesized cell area,
-2,177.28 x 1,451.52 um in pass 34, the run of release 1.1. The LEF gives the
+2,177.28 x 1,451.52 um in pass 35, the run of release 1.2. The LEF gives the
 exact size and pin positions. Signals use Metal1 to Metal5 only, and
 TopMetal2 over the block belongs to the chip. Every signal pin is 0.20 um
 wide and 0.72 um deep on the die edge.
 
-The table below is read from the floorplan database of pass 34, whose pins
+The table below is read from the floorplan database of pass 35, whose pins
 the later stages keep. Positions are in um from the lower-left corner of the
 block, along the edge.
 
@@ -203,8 +203,8 @@ own trees against the block's insertion at each corner, or the ``sym_`` and
 come from ``checks/clock_tree.tcl`` on the final database of each revision
 (``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
 ``MODE=func``, one run for each ``CORNER``). The figures are those of pass
-34, the run of release 1.1 (``runs/release-1.1.rst``). Neither revision is
-signed off.
+35, the run of release 1.2 (``runs/release-1.2.rst``). The base revision is
+signed off, the ECO revision is not.
 
 .. list-table:: dec_clk insertion delay, functional mode
    :header-rows: 1
@@ -216,20 +216,20 @@ signed off.
      - ECO, shortest (ns)
      - ECO, longest (ns)
    * - slow
-     - 1.977
-     - 2.370
-     - 1.941
-     - 2.345
+     - 2.080
+     - 2.530
+     - 2.082
+     - 2.513
    * - typical
-     - 1.316
-     - 1.629
-     - 1.289
-     - 1.587
+     - 1.377
+     - 1.735
+     - 1.377
+     - 1.722
    * - fast
-     - 0.940
-     - 1.211
-     - 0.919
-     - 1.171
+     - 0.979
+     - 1.281
+     - 0.979
+     - 1.271
 
 Each Liberty view also carries the insertion to the port registers as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``dec_clk`` and
@@ -246,7 +246,7 @@ Power
 
 The supply pins are VDD and VSS, as vertical TopMetal1 straps 4.0 um wide at
 a pitch of 75.6 um for each net over the full height of the block, 29 for
-VDD and 28 for VSS in pass 34. Each SRAM's VDDARRAY is
+VDD and 28 for VSS in pass 35. Each SRAM's VDDARRAY is
 joined to VDD inside the block.
 
 You must feed the straps from horizontal TopMetal2 straps of both nets at a
@@ -273,20 +273,20 @@ must keep the sum within the chip's own rail budget.
      - ECO revision
    * - Static drop, VDD
      - 3%
-     - 0.12% (1.44 mV), pass 34
-     - 0.12% (1.46 mV), pass 34's ECO
+     - 0.11% (1.29 mV), pass 35
+     - 0.11% (1.33 mV), pass 35's ECO
    * - Static drop, VSS
      - 3%
-     - 0.56% (6.66 mV), pass 34
-     - 0.57% (6.89 mV), pass 34's ECO
+     - 0.60% (7.19 mV), pass 35
+     - 0.62% (7.42 mV), pass 35's ECO
    * - Power on the workload, typical corner
      - none
-     - 108.8 mW at 8.8 ns, pass 34
-     - 112.6 mW at 8.5 ns, pass 34's ECO
+     - 110.8 mW at 8.8 ns, pass 35
+     - 114.7 mW at 8.5 ns, pass 35's ECO
 
 These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
-``signoff/sctcm_dec_eco.toml`` on the final databases of pass 34 and of
-pass 34's ECO, with the activity of the testbench's sustained workload run.
+``signoff/sctcm_dec_eco.toml`` on the final databases of pass 35 and of
+pass 35's ECO, with the activity of the testbench's sustained workload run.
 The base is not signed off, so take these as the figures of the current
 layout, not of a released one.
 
@@ -353,36 +353,35 @@ for tape-out while any of its lines is open.
      - Base, 8.8 ns
      - ECO, 8.5 ns
    * - ``signoff run`` result
-     - not signed off: pass 34 (release 1.1), slack, antenna and electrical
-       open
-     - not signed off: pass 34's ECO, electrical open
+     - signed off: pass 35 (release 1.2), SIGNOFF PASS in the ``--record``
+       run on its databases
+     - not signed off: pass 35's ECO, setup open
    * - Setup and hold, every mode and corner
-     - open: setup -0.030 ns on one endpoint (the packer's beat select),
-       hold met; at 8.5 ns the same database has -0.330 ns (2 endpoints)
-     - passes: setup +0.057 ns, hold +0.038 ns at fast
+     - passes: setup +0.155 ns, hold +0.025 ns; at 8.5 ns the same database
+       has -0.145 ns (2 endpoints)
+     - open: setup -0.034 ns on one endpoint, hold +0.007 ns
    * - Slew, capacitance and fanout
-     - open: 1 slew pin at slow (symbol bank 7's ``A_MEN``, 0.622 ns
-       against 0.595 ns)
-     - open: the same pin at 0.613 ns
+     - passes
+     - passes
    * - Antennas
-     - open: 1 net
+     - clean
      - clean
    * - DRC and LVS
      - clean
      - clean
    * - Static drop
-     - 0.12% VDD, 0.56% VSS
-     - 0.12% VDD, 0.57% VSS at 8.5 ns (112.6 mW)
+     - 0.11% VDD, 0.60% VSS
+     - 0.11% VDD, 0.62% VSS at 8.5 ns (114.7 mW)
    * - Equivalence with the frozen RTL
      - ``equiv`` and ``rtl`` pass
      - ``equiv`` against the base netlist and ``rtl`` pass
    * - Clock insertion and skew (``checks/clock_tree.tcl``)
-     - passes: skew 0.393 ns at slow (insertion 1.977 to 2.370 ns)
-     - passes: skew 0.404 ns at slow (insertion 1.941 to 2.345 ns)
+     - passes: skew 0.449 ns at slow (insertion 2.080 to 2.530 ns)
+     - passes: skew 0.431 ns at slow (insertion 2.082 to 2.513 ns)
    * - ECO budget of 3% of instances
      - not applicable
-     - 0.22%, ``checks/eco_budget.tcl`` passes
+     - 0.23%, ``checks/eco_budget.tcl`` passes
    * - View read-back (``checks/views_readback.tcl``)
-     - passes on pass 34 (201 pins on their edges, three Liberty corners each
+     - passes on pass 35 (201 pins on their edges, three Liberty corners each
        written in a session of its own)
-     - passes on pass 34's ECO (``make eco-views``)
+     - passes on pass 35's ECO (``make eco-views``)

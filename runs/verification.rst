@@ -58,6 +58,10 @@ coverage (``build/mutants/so_all``).
      - 96, 99, 105, 108
      - 14 of 20
 
+In release 1.1's run (pass 34) the command itself found mutant 108
+equivalent, so the control draw caught 17 of 20, with 96, 99 and 105
+surviving. The draw of all modules was unchanged.
+
 No survivor changes an output that the bench can see, so no run was added
 and the bench is unchanged. Each survivor was checked against the unmutated
 RTL by a miter of the whole top level, and one of them (108) is proved

@@ -8,44 +8,38 @@ edge, a 32-bit decoded output on the east edge and an AHB-Lite register slave
 on the north edge. The base revision is timed at 8.8 ns, and a timing ECO on
 its routed database is to reach 8.5 ns.
 
-![Routed layout of pass 34, release 1.1](runs/img/final_pass34.png)
+![Routed layout of pass 35, release 1.2](runs/img/final_pass35.png)
 
-Release 1.1 is commit `c29085e`. Its run, pass 34, is `make -j2 signoff` in a
+Release 1.2 is commit `bcdfc63`. Its run, pass 35, is `make -j2 signoff` in a
 clean checkout, run once without a stop: it built both revisions from
 synthesis to GDS and hand-off views, ran the sign-off command on each and the
-project's own checks on each database (`runs/release-1.1.rst`). Each worker's
-datapath now lies in one region that both its window banks face, with the
-symbol channels kept to their pin strips (`runs/arrangements.rst`), and the
-flow repeats exactly at its thread counts (`runs/repeatability.rst`).
+project's own checks on each database (`runs/release-1.2.rst`). Each worker's
+datapath lies in one region that both its window banks face, with the symbol
+channels kept to their pin strips (`runs/arrangements.rst`), and the flow
+repeats exactly at its thread counts (`runs/repeatability.rst`).
 
-The block is **not signed off**: neither revision passes the sign-off
-command. With the pending rows for the misses below, `signoff run --record`
-on the release databases gives SIGNOFF OPEN on both (base: 26 passed, open
-antenna, slack and electrical; ECO: 29 passed, open electrical). What is open
-stays in `signoff/pending` with its figure and cause.
+**The base revision signs off at 8.8 ns**: `signoff run --record` on pass
+35's base gives SIGNOFF PASS (setup +0.155 ns, hold met, DRC, LVS and
+antennas clean). The run's own verdict failed only its record check, because
+`runs/signoff.csv` held release 1.1's figures.
 
-- Base setup at 8.8 ns: -0.030 ns on one endpoint of 15,262, the packer's
-  beat select (`packer_beat[5]` to `out_data[18]`), a fan-out that placement
-  repair built from `buf_1` and `buf_2` cells and that the routed round, which
-  only sizes cells, could not finish. Hold is met (+0.042 ns at fast).
-- Base antenna: one net (`net15186`, Metal3, ratio 442 against 200) left
-  after the routed round's four diode rounds.
-- Slew: symbol bank 7's `A_MEN` at 0.622 ns (base) and 0.613 ns (ECO)
-  against the pin's 0.595 ns, driven by a `buf_2` 500 um away.
-- The ECO meets 8.5 ns: +0.057 ns setup and +0.038 ns hold at fast after one
-  round of 115 cells (0.22%), equivalent to the base, with DRC, LVS and
-  antennas clean. Only the slew pin above keeps it from signing off.
-- The recursion loops are not compact: no loop keeps its cells within 200 by
-  200 um (`checks/loop_box.tcl`), although the loops meet timing.
+**The ECO revision does not sign off**: it misses 8.5 ns by 0.034 ns on one
+endpoint of 15,262 (worker 1's `reverse_q[10]` to its backward branch unit,
+a `buf_1` driving 235 fF) after the one round that `make signoff` runs, with
+0.23% of cells touched, hold met and everything else passing. Release 1.1's
+ECO met 8.5 ns (+0.057 ns) with the same round. The miss stands in
+`signoff/pending`, and `signoff run --record` on it gives SIGNOFF OPEN.
 
-`bcdfc63`, after the release, runs up to two routed rounds on the base and
-places every register that drives only an SRAM input beside that input.
+The recursion loops are not compact: no loop keeps its cells within 200 by
+200 um (`checks/loop_box.tcl`), although the base meets timing with them.
+
+Release 1.1 (`c29085e`, pass 34) is recorded in `runs/release-1.1.rst`.
 
 The RTL is frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
-The figures are pass 34's, release 1.1 (`c29085e`): from `signoff run` on
+The figures are pass 35's, release 1.2 (`bcdfc63`): from `signoff run` on
 each revision's final database in the run's `make signoff` and in the
 `--record` runs that wrote `runs/signoff.csv`, from `checks/run_all.sh`,
 `checks/loop_box.tcl` and `flow/check_floorplan.tcl` in the same run, and from
@@ -63,26 +57,26 @@ the flow's logs.
 | Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | same |
 | Starting utilization | 52% | 51.96% | same |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | same |
-| Setup, slow corner | no negative slack | -0.030 ns (1 endpoint) | +0.057 ns |
-| Hold, every corner | no negative slack | met (+0.042 ns at fast) | met (+0.038 ns at fast) |
-| Setup at 8.5 ns on the base | for the ECO | -0.330 ns (2 endpoints, TNS -0.4 ns), extracted | |
-| Clock insertion, slow corner | at most 3.0 ns | 1.977 to 2.370 ns (`checks/clock_tree.tcl`) | 1.941 to 2.345 ns |
-| Clock skew, slow corner | at most 0.6 ns | 0.393 ns (flip-flop and SRAM pins) | 0.404 ns |
+| Setup, slow corner | no negative slack | +0.155 ns | -0.034 ns (1 endpoint) |
+| Hold, every corner | no negative slack | met (+0.025 ns, sign-off) | met (+0.007 ns, sign-off) |
+| Setup at 8.5 ns on the base | for the ECO | -0.145 ns (2 endpoints, TNS -0.2 ns), extracted | |
+| Clock insertion, slow corner | at most 3.0 ns | 2.080 to 2.530 ns (`checks/clock_tree.tcl`) | 2.082 to 2.513 ns |
+| Clock skew, slow corner | at most 0.6 ns | 0.449 ns (flip-flop and SRAM pins) | 0.431 ns |
 | Clock-pin slew | at most 150 ps at typical | no pin over | no pin over |
-| Slew, capacitance, fanout | within the limits | 1 slew pin over at slow (0.622 against 0.595 ns) | 1 slew pin over at slow (0.613 against 0.595 ns) |
-| Static IR drop | at most 3% per rail | 0.12% VDD, 0.56% VSS | 0.12% VDD, 0.57% VSS |
-| Power (workload, typical) | none | 108.8 mW | 112.6 mW |
+| Slew, capacitance, fanout | within the limits | within | within |
+| Static IR drop | at most 3% per rail | 0.11% VDD, 0.60% VSS | 0.11% VDD, 0.62% VSS |
+| Power (workload, typical) | none | 110.8 mW | 114.7 mW |
 | DRC and LVS | clean | clean | clean |
-| Antenna | clean | 1 net over | clean |
+| Antenna | clean | clean | clean |
 | `rtl` and `equiv` comparison | pass | pass | `equiv` against the base netlist and `rtl` pass |
-| ECO budget | at most 3% of instances | | 0.22% (115 of 52,257 cells), `checks/eco_budget.tcl` passes |
-| Recursion loop boxes | 200 x 200 um, no macro inside | 248 x 83 to 456 x 45 um, one over a macro | same |
+| ECO budget | at most 3% of instances | | 0.23% (121 of 52,460 cells), `checks/eco_budget.tcl` passes |
+| Recursion loop boxes | 200 x 200 um, no macro inside | 237 x 91 to 383 x 53 um, one over a macro | same |
 
 `checks/run_all.sh` passes all ten of the project's checks on each revision
 in the run: the four-state reset simulation on the RTL, the synthesized and
 the final netlist, the scan shift through all eight chains, and the clock
-tree at every corner in both modes (base skew 0.393, 0.313 and 0.271 ns at
-slow, typical and fast, ECO 0.404, 0.297 and 0.252 ns). `flow/check_floorplan.tcl` passes on both
+tree at every corner in both modes (base skew 0.449, 0.358 and 0.301 ns at
+slow, typical and fast, ECO 0.431, 0.345 and 0.292 ns). `flow/check_floorplan.tcl` passes on both
 final databases. Both revisions' views were built by make and read back
 (`checks/views_readback.tcl`).
 
