@@ -148,3 +148,45 @@ database:
      - 382.6 x 52.9
      - none
      - 682.1
+
+ECO with more rounds
+--------------------
+
+The ECO stage was run again on pass 35's base by hand, with ``flow/eco.tcl``
+of ``bcdfc63``, ``ECO_ROUNDS=3`` and 4 threads (``make signoff`` runs it on 8
+with one round):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at 8.5 ns
+     - Hold at fast
+     - Cells touched (total)
+     - Route
+   * - base
+     - -0.145 ns (2 endpoints)
+     - +0.039 ns
+     - 0
+     -
+   * - 1
+     - -0.034 ns (1 endpoint)
+     - +0.038 ns
+     - 121 (0.23%)
+     - fresh global route, after RSZ-0074 on the stored guides
+   * - 2
+     - +0.312 ns
+     - +0.040 ns
+     - 153 (0.29%)
+     - stored guides
+
+Round 1 on 4 threads ended exactly as pass 35's round on 8. Round 2 met
+timing with 0 antenna nets and 0 markers, so no third round ran. ``make
+signoff`` now allows three rounds, and the ECO stage's content stamp includes
+``flow/eco.mk``, where the count is set, so that a new count reruns the stage.
+
+``signoff run signoff/sctcm_dec_eco.toml --only slack,electrical,antenna,frozen,equiv``
+on the trial's final database (against pass 35's base) passed all five
+checks: setup and hold at every corner and mode, slew, capacitance and
+fanout, antennas, the frozen comparison and equivalence. That run is partial
+(no DRC, LVS, IR or bench on this database), so the trial is not signed off.

@@ -28,7 +28,11 @@ endpoint of 15,262 (worker 1's `reverse_q[10]` to its backward branch unit,
 a `buf_1` driving 235 fF) after the one round that `make signoff` runs, with
 0.23% of cells touched, hold met and everything else passing. Release 1.1's
 ECO met 8.5 ns (+0.057 ns) with the same round. The miss stands in
-`signoff/pending`, and `signoff run --record` on it gives SIGNOFF OPEN.
+`signoff/pending`, and `signoff run --record` on it gives SIGNOFF OPEN. A
+second round, run by hand on pass 35's base, met 8.5 ns at +0.312 ns with
+0.29% of cells, and a partial sign-off run (slack, electrical, antenna,
+frozen, equivalence) passed on it; `make signoff` now allows three rounds
+(`runs/release-1.2.rst`).
 
 The recursion loops are not compact: no loop keeps its cells within 200 by
 200 um (`checks/loop_box.tcl`), although the base meets timing with them.
@@ -112,7 +116,7 @@ Flow stages are make targets, each writing a database under `build/flow/`:
 repair rounds on the extracted wires as `routed_repair_rounds` sets, two by
 default, each keeping the stored global route), `finish`, `gds` and `views`.
 `make eco` times a copy of the routed base at 8.5 ns and repairs it in
-rounds (one by default, `ECO_ROUNDS`), each in a session of its own that
+rounds (up to three by default, `ECO_ROUNDS`), each in a session of its own that
 routes the changed nets globally on top of the stored guides, as the base's
 routed round does, and every signal net in detail (`build/eco/`, round table
 `rounds.txt`). A round whose repair or route fails on the stored guides runs
