@@ -25,7 +25,7 @@ antennas clean). The run's own verdict failed only its record check, because
 
 **The ECO revision does not sign off**: it misses 8.5 ns by 0.034 ns on one
 endpoint of 15,262 (worker 1's `reverse_q[10]` to its backward branch unit,
-a `buf_1` driving 235 fF) after the one round that `make signoff` runs, with
+a `buf_1` driving 235 fF) after the one round that `make signoff` ran at that commit, with
 0.23% of cells touched, hold met and everything else passing. Release 1.1's
 ECO met 8.5 ns (+0.057 ns) with the same round. The miss stands in
 `signoff/pending`, and `signoff run --record` on it gives SIGNOFF OPEN. A
