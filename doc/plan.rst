@@ -801,7 +801,12 @@ worker's region, and the flow places by script only the cells whose place
 is fixed by a pin:
 
 * every SRAM capture flop beside the output pin that it captures;
+* every register that drives only an SRAM input beside that input;
 * the port registers beside their pins.
+
+Trials without the capture or port rule met 8.8 ns at global route too, but
+the placer then put the ``out_data`` registers up to 1,674 um from their pins
+(``runs/placement-rules.rst``).
 
 The earlier arrangement put the backward recursions in the symbol channels
 and split each worker in three, so the flow also moved hand-off registers,

@@ -71,11 +71,12 @@ proc put_near {inst x y direction {spread 2}} {
 }
 
 # Place every SRAM capture flop beside the data output that it captures, on the pin side of
-# the macro just outside its halo. Far from the pins, the macro's outputs drive long wires
-# above their 64 fF limit and eat into the read margin. Place every register that drives an
-# SRAM input and nothing else beside that input too: a register left to the placer drove
-# symbol bank 7's A_MEN through a buf_2 500 um away, at 0.622 ns against the pin's 0.595 ns
-# slew limit (pass 33).
+# the macro just outside its halo, as the plan has it. Left to the placer in pass 2, window
+# bank outputs drove up to 210 fF against their 64 fF limit. In the split arrangement the
+# placer keeps them close on its own (trial tcap: read paths 0.05 ns worse at global route).
+# Place every register that drives an SRAM input and nothing else beside that input too: a
+# register left to the placer drove symbol bank 7's A_MEN through a buf_2 500 um away, at
+# 0.622 ns against the pin's 0.595 ns slew limit (pass 34).
 set pinned {}
 set launch_count 0
 foreach macro [$block getInsts] {
@@ -118,7 +119,9 @@ foreach macro [$block getInsts] {
 puts "gpl: [expr {[llength $pinned] - $launch_count}] SRAM capture flops and $launch_count launch flops placed at their macros' pins"
 
 # Place the registers on the ports beside their pins: flops that take an input port directly
-# and flops that drive an output port directly.
+# and flops that drive an output port directly. Left to the placer (trial tport), the out_
+# registers lay up to 1,674 um from their east pins, and the output paths' slack fell from
+# 4.0 to 2.0 ns at global route.
 set port_flops 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
