@@ -75,12 +75,12 @@ Footprint and pins
 ==================
 
 The die is a 1.5:1 rectangle derived from the synthesized cell area,
-2,177.28 x 1,451.52 um in pass 35, the run of release 1.2. The LEF gives the
+2,177.28 x 1,451.52 um in pass 36, the run of release 1.3. The LEF gives the
 exact size and pin positions. Signals use Metal1 to Metal5 only, and
 TopMetal2 over the block belongs to the chip. Every signal pin is 0.20 um
 wide and 0.72 um deep on the die edge.
 
-The table below is read from the floorplan database of pass 35, whose pins
+The table below is read from the floorplan database of pass 36, whose pins
 the later stages keep. Positions are in um from the lower-left corner of the
 block, along the edge.
 
@@ -203,8 +203,8 @@ own trees against the block's insertion at each corner, or the ``sym_`` and
 come from ``checks/clock_tree.tcl`` on the final database of each revision
 (``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
 ``MODE=func``, one run for each ``CORNER``). The figures are those of pass
-35, the run of release 1.2 (``runs/release-1.2.rst``). The base revision is
-signed off, the ECO revision is not.
+36, the run of release 1.3 (``runs/release-1.3.rst``), in which both
+revisions are signed off.
 
 .. list-table:: dec_clk insertion delay, functional mode
    :header-rows: 1
@@ -219,17 +219,17 @@ signed off, the ECO revision is not.
      - 2.080
      - 2.530
      - 2.082
-     - 2.513
+     - 2.506
    * - typical
      - 1.377
      - 1.735
      - 1.377
-     - 1.722
+     - 1.716
    * - fast
      - 0.979
      - 1.281
      - 0.979
-     - 1.271
+     - 1.266
 
 Each Liberty view also carries the insertion to the port registers as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``dec_clk`` and
@@ -246,7 +246,7 @@ Power
 
 The supply pins are VDD and VSS, as vertical TopMetal1 straps 4.0 um wide at
 a pitch of 75.6 um for each net over the full height of the block, 29 for
-VDD and 28 for VSS in pass 35. Each SRAM's VDDARRAY is
+VDD and 28 for VSS in pass 36. Each SRAM's VDDARRAY is
 joined to VDD inside the block.
 
 You must feed the straps from horizontal TopMetal2 straps of both nets at a
@@ -273,22 +273,20 @@ must keep the sum within the chip's own rail budget.
      - ECO revision
    * - Static drop, VDD
      - 3%
-     - 0.11% (1.29 mV), pass 35
-     - 0.11% (1.33 mV), pass 35's ECO
+     - 0.11% (1.29 mV), pass 36
+     - 0.11% (1.33 mV), pass 36's ECO
    * - Static drop, VSS
      - 3%
-     - 0.60% (7.19 mV), pass 35
-     - 0.62% (7.42 mV), pass 35's ECO
+     - 0.60% (7.19 mV), pass 36
+     - 0.62% (7.42 mV), pass 36's ECO
    * - Power on the workload, typical corner
      - none
-     - 110.8 mW at 8.8 ns, pass 35
-     - 114.7 mW at 8.5 ns, pass 35's ECO
+     - 110.8 mW at 8.8 ns, pass 36
+     - 114.7 mW at 8.5 ns, pass 36's ECO
 
 These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
-``signoff/sctcm_dec_eco.toml`` on the final databases of pass 35 and of
-pass 35's ECO, with the activity of the testbench's sustained workload run.
-The base is not signed off, so take these as the figures of the current
-layout, not of a released one.
+``signoff/sctcm_dec_eco.toml`` on the final databases of pass 36 and of
+pass 36's ECO, with the activity of the testbench's sustained workload run.
 
 Resets
 ======
@@ -353,13 +351,13 @@ for tape-out while any of its lines is open.
      - Base, 8.8 ns
      - ECO, 8.5 ns
    * - ``signoff run`` result
-     - signed off: pass 35 (release 1.2), SIGNOFF PASS in the ``--record``
-       run on its databases
-     - not signed off: pass 35's ECO, setup open
+     - signed off: pass 36 (release 1.3), SIGNOFF PASS in the run
+     - signed off: pass 36's ECO, SIGNOFF PASS in the ``--record`` run on
+       its databases
    * - Setup and hold, every mode and corner
      - passes: setup +0.155 ns, hold +0.025 ns; at 8.5 ns the same database
        has -0.145 ns (2 endpoints)
-     - open: setup -0.034 ns on one endpoint, hold +0.007 ns
+     - passes: setup +0.263 ns, hold +0.012 ns
    * - Slew, capacitance and fanout
      - passes
      - passes
@@ -377,11 +375,11 @@ for tape-out while any of its lines is open.
      - ``equiv`` against the base netlist and ``rtl`` pass
    * - Clock insertion and skew (``checks/clock_tree.tcl``)
      - passes: skew 0.449 ns at slow (insertion 2.080 to 2.530 ns)
-     - passes: skew 0.431 ns at slow (insertion 2.082 to 2.513 ns)
+     - passes: skew 0.424 ns at slow (insertion 2.082 to 2.506 ns)
    * - ECO budget of 3% of instances
      - not applicable
-     - 0.23%, ``checks/eco_budget.tcl`` passes
+     - 0.29%, ``checks/eco_budget.tcl`` passes
    * - View read-back (``checks/views_readback.tcl``)
-     - passes on pass 35 (201 pins on their edges, three Liberty corners each
+     - passes on pass 36 (201 pins on their edges, three Liberty corners each
        written in a session of its own)
-     - passes on pass 35's ECO (``make eco-views``)
+     - passes on pass 36's ECO (``make eco-views``)

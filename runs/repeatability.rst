@@ -57,6 +57,16 @@ scripts were run directly, with the inputs that their content stamps list.
      - every stage database alike, through the base's ``final.odb``
        (``54790a1b``) and the ECO's ``final.odb`` (``b03222ac``); the two
        commits differ only in a check script
+   * - the whole flow, pass 35 (``bcdfc63``) and pass 36 (``79ed856``),
+       each a make signoff in a clean checkout
+     - 7 and 8, as the Makefile pins them
+     - yes
+     - ``8_1_route.odb`` and the base's ``final.odb`` alike; the commits
+       differ only in the ECO's round count
+   * - ECO rounds on pass 35's base: by hand, outside make, and in pass 36
+     - 4, 8 and 8
+     - yes
+     - the ECO's ``final.odb`` alike after the same two rounds
 
 Each global placement ends at iteration 1,116 with overflow 0.0991 and HPWL
 2.313537e+06 um, and prints the same timing-driven figures (worst slack

@@ -8,44 +8,39 @@ edge, a 32-bit decoded output on the east edge and an AHB-Lite register slave
 on the north edge. The base revision is timed at 8.8 ns, and a timing ECO on
 its routed database is to reach 8.5 ns.
 
-![Routed layout of pass 35, release 1.2](runs/img/final_pass35.png)
+![Routed layout of the base revision, pass 36, release 1.3](runs/img/final_pass35.png)
 
-Release 1.2 is commit `bcdfc63`. Its run, pass 35, is `make -j2 signoff` in a
+Release 1.3 is commit `79ed856`. Its run, pass 36, is `make -j2 signoff` in a
 clean checkout, run once without a stop: it built both revisions from
 synthesis to GDS and hand-off views, ran the sign-off command on each and the
-project's own checks on each database (`runs/release-1.2.rst`). Each worker's
+project's own checks on each database (`runs/release-1.3.rst`). Each worker's
 datapath lies in one region that both its window banks face, with the symbol
 channels kept to their pin strips (`runs/arrangements.rst`), and the flow
 repeats exactly at its thread counts (`runs/repeatability.rst`).
 
-**The base revision signs off at 8.8 ns**: `signoff run --record` on pass
-35's base gives SIGNOFF PASS (setup +0.155 ns, hold met, DRC, LVS and
-antennas clean). The run's own verdict failed only its record check, because
-`runs/signoff.csv` held release 1.1's figures.
+**Both revisions sign off.** The base gives SIGNOFF PASS at 8.8 ns in the run
+itself (setup +0.155 ns, hold met, DRC, LVS and antennas clean). The ECO
+meets 8.5 ns after two rounds (setup +0.263 ns, hold met) with 0.29% of cells
+touched, equivalent to the base, and gives SIGNOFF PASS in `signoff run
+--record` on the run's databases. The run's own ECO verdict failed only its
+record check, because `runs/signoff.csv` held release 1.2's ECO figures.
 
-**The ECO revision does not sign off**: it misses 8.5 ns by 0.034 ns on one
-endpoint of 15,262 (worker 1's `reverse_q[10]` to its backward branch unit,
-a `buf_1` driving 235 fF) after the one round that `make signoff` ran at that commit, with
-0.23% of cells touched, hold met and everything else passing. Release 1.1's
-ECO met 8.5 ns (+0.057 ns) with the same round. The miss stands in
-`signoff/pending`, and `signoff run --record` on it gives SIGNOFF OPEN. A
-second round, run by hand on pass 35's base, met 8.5 ns at +0.312 ns with
-0.29% of cells, and a partial sign-off run (slack, electrical, antenna,
-frozen, equivalence) passed on it; `make signoff` now allows three rounds
-(`runs/release-1.2.rst`).
+One target of the project is missed: the recursion loops are not compact. No
+loop keeps its cells within 200 by 200 um (`checks/loop_box.tcl`), although
+both revisions meet timing with them. The miss stands in `signoff/pending`.
 
-The recursion loops are not compact: no loop keeps its cells within 200 by
-200 um (`checks/loop_box.tcl`), although the base meets timing with them.
-
-Release 1.1 (`c29085e`, pass 34) is recorded in `runs/release-1.1.rst`.
+Releases 1.1 (`c29085e`, pass 34) and 1.2 (`bcdfc63`, pass 35) are recorded in
+`runs/release-1.1.rst` and `runs/release-1.2.rst`. Since release 1.3, main has
+changed only comments, documents and records; the layout scripts run as in
+the release.
 
 The RTL is frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
-The figures are pass 35's, release 1.2 (`bcdfc63`): from `signoff run` on
-each revision's final database in the run's `make signoff` and in the
-`--record` runs that wrote `runs/signoff.csv`, from `checks/run_all.sh`,
+The figures are pass 36's, release 1.3 (`79ed856`): from `signoff run` on
+each revision's final database in the run's `make signoff` and in the ECO's
+`--record` run that wrote `runs/signoff.csv`, from `checks/run_all.sh`,
 `checks/loop_box.tcl` and `flow/check_floorplan.tcl` in the same run, and from
 the flow's logs.
 
@@ -61,11 +56,11 @@ the flow's logs.
 | Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | same |
 | Starting utilization | 52% | 51.96% | same |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | same |
-| Setup, slow corner | no negative slack | +0.155 ns | -0.034 ns (1 endpoint) |
-| Hold, every corner | no negative slack | met (+0.025 ns, sign-off) | met (+0.007 ns, sign-off) |
+| Setup, slow corner | no negative slack | +0.155 ns | +0.263 ns |
+| Hold, every corner | no negative slack | met (+0.025 ns, sign-off) | met (+0.012 ns, sign-off) |
 | Setup at 8.5 ns on the base | for the ECO | -0.145 ns (2 endpoints, TNS -0.2 ns), extracted | |
-| Clock insertion, slow corner | at most 3.0 ns | 2.080 to 2.530 ns (`checks/clock_tree.tcl`) | 2.082 to 2.513 ns |
-| Clock skew, slow corner | at most 0.6 ns | 0.449 ns (flip-flop and SRAM pins) | 0.431 ns |
+| Clock insertion, slow corner | at most 3.0 ns | 2.080 to 2.530 ns (`checks/clock_tree.tcl`) | 2.082 to 2.506 ns |
+| Clock skew, slow corner | at most 0.6 ns | 0.449 ns (flip-flop and SRAM pins) | 0.424 ns |
 | Clock-pin slew | at most 150 ps at typical | no pin over | no pin over |
 | Slew, capacitance, fanout | within the limits | within | within |
 | Static IR drop | at most 3% per rail | 0.11% VDD, 0.60% VSS | 0.11% VDD, 0.62% VSS |
@@ -73,14 +68,15 @@ the flow's logs.
 | DRC and LVS | clean | clean | clean |
 | Antenna | clean | clean | clean |
 | `rtl` and `equiv` comparison | pass | pass | `equiv` against the base netlist and `rtl` pass |
-| ECO budget | at most 3% of instances | | 0.23% (121 of 52,460 cells), `checks/eco_budget.tcl` passes |
+| ECO budget | at most 3% of instances | | 0.29% (153 of 52,460 cells), `checks/eco_budget.tcl` passes |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed (`--record` run) |
 | Recursion loop boxes | 200 x 200 um, no macro inside | 237 x 91 to 383 x 53 um, one over a macro | same |
 
 `checks/run_all.sh` passes all ten of the project's checks on each revision
 in the run: the four-state reset simulation on the RTL, the synthesized and
 the final netlist, the scan shift through all eight chains, and the clock
 tree at every corner in both modes (base skew 0.449, 0.358 and 0.301 ns at
-slow, typical and fast, ECO 0.431, 0.345 and 0.292 ns). `flow/check_floorplan.tcl` passes on both
+slow, typical and fast, ECO 0.424, 0.338 and 0.286 ns). `flow/check_floorplan.tcl` passes on both
 final databases. Both revisions' views were built by make and read back
 (`checks/views_readback.tcl`).
 
