@@ -6,7 +6,7 @@ frame, max-log-MAP with eight iterations on two SISO workers. It is one flat
 block in IHP SG13G2 with 14 SRAM macros, a 48-bit symbol input on the west
 edge, a 32-bit decoded output on the east edge and an AHB-Lite register slave
 on the north edge. The base revision is timed at 8.8 ns, and a timing ECO on
-its routed database is to reach 8.5 ns.
+its routed database reaches 8.5 ns.
 
 ![Routed layout of the base revision, pass 36, release 1.3](runs/img/final_pass35.png)
 
