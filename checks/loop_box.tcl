@@ -3,6 +3,7 @@ set check loop_box
 set box_limit 200.0
 set report_lines {}
 set failures {}
+set problems {}
 
 # Print and keep a report line
 proc say {line} {
@@ -13,8 +14,10 @@ proc say {line} {
 
 # Write the verdict and the report
 proc finish {} {
-  global check failures report_lines
-  if {[llength $failures] > 0} {
+  global check failures problems report_lines
+  if {[llength $problems] > 0} {
+    say "$check: cannot run ([join $problems {, }])"
+  } elseif {[llength $failures] > 0} {
     say "$check: failed ([join $failures {, }])"
   } else {
     say "$check: passed"
@@ -23,6 +26,9 @@ proc finish {} {
     set file [open $::env(LOOP_REPORT) w]
     puts $file [join $report_lines \n]
     close $file
+  }
+  if {[llength $problems] > 0} {
+    exit 2
   }
   if {[llength $failures] > 0} {
     exit 1
@@ -267,21 +273,21 @@ proc measure_loop {worker recursion} {
 
 # Read the database
 if {![info exists ::env(LOOP_DB)] || $::env(LOOP_DB) eq ""} {
-  lappend failures "LOOP_DB is not set"
+  lappend problems "LOOP_DB is not set"
   finish
 }
 set database $::env(LOOP_DB)
 if {![file readable $database]} {
-  lappend failures "cannot read $database"
+  lappend problems "cannot read $database"
   finish
 }
 if {[catch {read_db $database} message]} {
-  lappend failures "read_db stopped: $message"
+  lappend problems "read_db stopped: $message"
   finish
 }
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
-  lappend failures "$database holds no block"
+  lappend problems "$database holds no block"
   finish
 }
 set um [expr {double([$block getDbUnitsPerMicron])}]
@@ -292,7 +298,7 @@ foreach worker {0 1} {
   foreach recursion {fwd bwd} {
     if {[catch {measure_loop $worker $recursion} message]} {
       say "$check: worker $worker $recursion: $message"
-      lappend failures "worker $worker $recursion stopped with a Tcl error"
+      lappend problems "worker $worker $recursion stopped with a Tcl error"
     }
   }
 }

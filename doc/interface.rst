@@ -687,6 +687,13 @@ image on every ``dec_clk`` edge while the synchronized ``dec_rst_n`` is low.
      - Cleared, and counting starts again after the release as given under
        Counters.
 
+Inside the block, ``dec_rst_n`` returns the sequencer (count, half-iteration,
+iteration count and frame-set states), the input writer, the output packer
+and the schedule flags of each worker to their reset values, and they keep
+them until the next frame starts. The datapath registers, the reversal
+buffers and the boundary stores are not reset, because a frame writes each of
+them before it reads it, and every worker clock is stopped until then.
+
 Both resets together, or a power-up from a random state, give all of the
 above. The decoder's copy holds the reset image after one ``dec_clk`` edge
 with the synchronized ``dec_rst_n`` low, even when ``dec_rst_n`` is released

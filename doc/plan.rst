@@ -511,6 +511,36 @@ uses extrinsic bank ``t`` directly in inner half-iterations. In outer
 half-iterations the crossbar steers the two workers to different banks, which
 the property ``pi(x + 512) = pi(x) xor 512`` guarantees.
 
+Accesses per frame
+------------------
+
+An SRAM port is selected only in a cycle in which a unit accesses it. With
+two workers, one frame of ``I`` iterations therefore selects each SRAM of its
+frame set in the cycles below and no other. The symbol banks of the other set
+see none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - SRAM
+     - Select cycles for one frame of ``I`` iterations
+   * - Symbol bank ``4f + 2h`` (even parity)
+     - 256 symbol writes, ``512 I`` reads (256 forward and 256 backward in
+       each inner half-iteration), 32 decision writes and 32 output reads
+   * - Symbol bank ``4f + 2h + 1`` (odd parity)
+     - 256 symbol writes and ``512 I`` reads
+   * - Window bank, each of the four
+     - ``1,024 I``, that is 256 writes and 256 reads in every half-iteration
+   * - Extrinsic bank, port A
+     - ``512 (2 I - 1)`` reads, none in the first half-iteration, whose
+       a-priori terms are forced to zero
+   * - Extrinsic bank, port B
+     - ``1,024 I`` writes, 512 in every half-iteration
+
+While the decoder is idle, with no symbol offered or being written, no frame
+decoding and no frame being sent, no SRAM is selected.
+
 Read timing
 -----------
 
@@ -881,6 +911,11 @@ the sequencer and the crossbar stay on ungated ``dec_clk``, because the
 writer, both workers and the packer all use the symbol banks. Each worker
 region therefore has an ungated tap beside its gated one. The window banks
 belong to one worker each and sit below its gate.
+
+A gate is open only while its unit works. A worker's gate opens for the
+whole decode of a frame, ``556 + 558 = 1,114`` cycles an iteration, and the
+writer's while a symbol is offered or the last one is being written. While
+the decoder is idle no gated clock has an edge.
 
 Clock tree
 ----------

@@ -2,12 +2,12 @@
 TEST_OUT := build/test
 TEST_JOBS := 8
 
-.PHONY: test test-model test-signoff test-workers1 test-reset test-docs test-flow test-early
+.PHONY: test test-model test-signoff test-workers1 test-inside test-reset test-docs test-flow test-early
 
 test:
 	@mkdir -p $(TEST_OUT)
 	@passed=0; failed=0; \
-	for step in test-model test-docs test-signoff test-workers1 test-reset test-flow test-early; do \
+	for step in test-model test-docs test-signoff test-workers1 test-inside test-reset test-flow test-early; do \
 	  echo "test: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "test: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "test: $$step FAILED"; fi; \
@@ -27,6 +27,9 @@ test-signoff:
 test-workers1:
 	tb/run_workers1.sh
 
+test-inside:
+	tb/run_inside.sh
+
 test-reset:
 	checks/reset_xprop.sh
 
@@ -42,29 +45,44 @@ $(FLOW_OUT)/power_sources.toml: flow/power_sources.tcl $(FLOW_OUT)/4_pdn.odb
 # Full sign-off of both revisions: the whole build to GDS and views, the ECO on the routed
 # base, the sign-off command on each (side by side, logs in build/signoff), then the
 # project's own checks on each database, the recursion loop boxes on the placed, globally
-# routed and final databases among them
+# routed and final databases among them. Each check's outcome goes to one results file,
+# and checks/signoff_summary.sh prints the table and sets make's status: a failure that
+# signoff/pending lists is printed and passes, as the sign-off command's OPEN does.
+SIGNOFF_RESULTS := build/signoff/checks.tsv
+
 .PHONY: signoff
 signoff: $(FLOW_OUT)/final.gds $(VIEWS_OUT)/views.done $(FLOW_OUT)/power_sources.toml \
   $(ECO_OUT)/final.gds $(ECO_OUT)/budget.rpt $(ECO_VIEWS_OUT)/views.done
-	cmp $(FLOW_OUT)/power_sources.toml signoff/sctcm_dec.power.toml || \
-	  { echo "signoff: signoff/sctcm_dec.power.toml differs from the grid's feed points in $(FLOW_OUT)"; exit 1; }
-	status=0; \
-	mkdir -p build/signoff; \
+	mkdir -p build/signoff
+	: > $(SIGNOFF_RESULTS)
+	cmp $(FLOW_OUT)/power_sources.toml signoff/sctcm_dec.power.toml > build/signoff/power_sources.log 2>&1; \
+	  printf 'power_sources\t%s\t%s\t%s\n' "feed points against signoff/sctcm_dec.power.toml" $$? \
+	  build/signoff/power_sources.log >> $(SIGNOFF_RESULTS)
+	grep -q '^eco_budget: PASS' $(ECO_OUT)/budget.rpt; \
+	  printf 'eco_budget\t%s\t%s\t%s\n' $(ECO_OUT)/final.odb $$? $(ECO_OUT)/budget.rpt >> $(SIGNOFF_RESULTS)
+	for views in $(VIEWS_OUT) $(ECO_VIEWS_OUT); do \
+	  grep -q '^views_readback: PASS' $$views/readback.log; \
+	  printf 'views_readback\t%s\t%s\t%s\n' $$views $$? $$views/readback.log >> $(SIGNOFF_RESULTS); \
+	done
 	signoff run signoff/sctcm_dec.toml -j $(TEST_JOBS) > build/signoff/sctcm_dec.log 2>&1 & base=$$!; \
-	signoff run signoff/sctcm_dec_eco.toml -j $(TEST_JOBS) > build/signoff/sctcm_dec_eco.log 2>&1 || status=1; \
-	wait $$base || status=1; \
-	cat build/signoff/sctcm_dec.log build/signoff/sctcm_dec_eco.log; \
+	signoff run signoff/sctcm_dec_eco.toml -j $(TEST_JOBS) > build/signoff/sctcm_dec_eco.log 2>&1; \
+	wait $$base; \
+	cat build/signoff/sctcm_dec.log build/signoff/sctcm_dec_eco.log
 	for revision in $(FLOW_OUT) $(ECO_OUT); do \
 	  CHECK_DB=$$revision/final.odb FLOORPLAN_DB=$(FLOW_OUT)/2_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl \
-	    > $$revision/check_floorplan_final.log 2>&1 || status=1; \
+	    > $$revision/check_floorplan_final.log 2>&1; \
+	  printf 'check_floorplan\t%s\t%s\t%s\n' $$revision/final.odb $$? $$revision/check_floorplan_final.log >> $(SIGNOFF_RESULTS); \
 	  tail -n 20 $$revision/check_floorplan_final.log; \
-	done; \
+	done
 	for database in $(FLOW_OUT)/5_2_place.odb $(FLOW_OUT)/8_1_route.odb $(FLOW_OUT)/final.odb $(ECO_OUT)/final.odb; do \
 	  LOOP_DB=$$database LOOP_REPORT=$${database%.odb}.loops.rpt $(OPENROAD) checks/loop_box.tcl \
-	    > $${database%.odb}.loops.log 2>&1 || status=1; \
-	  grep "^loop_box:" $${database%.odb}.loops.log; \
-	done; \
-	checks/run_all.sh || status=1; \
+	    > $${database%.odb}.loops.log 2>&1; \
+	  printf 'loop_box\t%s\t%s\t%s\n' $$database $$? $${database%.odb}.loops.log >> $(SIGNOFF_RESULTS); \
+	  grep "^loop_box:" $${database%.odb}.loops.log || true; \
+	done
+	checks/run_all.sh 2>&1 | tee build/signoff/run_all.log; \
+	  printf 'run_all\t%s\t%s\t%s\n' $(FLOW_OUT) $${PIPESTATUS[0]} build/signoff/run_all.log >> $(SIGNOFF_RESULTS)
 	RUN_ALL_LOGS=build/checks/run_all_eco FINAL_NETLIST=$(ECO_OUT)/final.v CLOCK_DB=$(ECO_OUT)/final.odb \
-	  CHAIN_REPORT=$(FLOW_OUT)/scan_chains.rpt checks/run_all.sh || status=1; \
-	exit $$status
+	  CHAIN_REPORT=$(FLOW_OUT)/scan_chains.rpt checks/run_all.sh 2>&1 | tee build/signoff/run_all_eco.log; \
+	  printf 'run_all\t%s\t%s\t%s\n' $(ECO_OUT) $${PIPESTATUS[0]} build/signoff/run_all_eco.log >> $(SIGNOFF_RESULTS)
+	checks/signoff_summary.sh $(SIGNOFF_RESULTS) signoff/pending build/signoff/sctcm_dec.log build/signoff/sctcm_dec_eco.log

@@ -26,6 +26,15 @@ modes = ["func"]
 input_pct = [0, 25]
 output_pct = [0, 25]
 
+# Clock-gate and SRAM watch bench
+# It binds watchers to the clock-gate cells and the SRAM macros by cell name, which the RTL
+# and the flat netlists share, and needs no name inside the design.
+[[extra_bench]]
+top = "sctcm_dec_watch_tb"
+files = ["tb/sctcm_dec_tb.sv", "tb/sctcm_dec_watch_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle +seed=1", "+test=idle +seed=2", "+test=idle +seed=3"]
+
 # SRAM macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

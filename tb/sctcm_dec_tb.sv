@@ -1895,6 +1895,96 @@ module sctcm_dec_tb;
     if (last_variant != V_ONE || last_frame != 2 % frame_count) fail("the final frame did not decode");
   endtask
 
+  // Idle stretches, watched by the clock-gate and SRAM checks of tb/sctcm_dec_watch_tb.sv
+  // idle_set names the frame set of the one frame that passed since the last
+  // stretch, or is -1 where the stretch follows a reset or no single whole frame.
+  // idle_reset marks a stretch that follows dec_rst_n.
+  localparam int IDLE_SETTLE = 8;
+  localparam int IDLE_CYCLES = 200;
+
+  bit idle_window = 1'b0;
+  int idle_set = -1;
+  int idle_iterations = 1;
+  bit idle_reset = 1'b0;
+  int idle_stretches = 0;
+
+  task automatic hold_idle(int set, bit after_reset, string what);
+    dec_cycles(IDLE_SETTLE);
+    note($sformatf("idle for %0d cycles %s", IDLE_CYCLES, what));
+    idle_set = set;
+    idle_iterations = iterations_of_variant(last_variant);
+    idle_reset = after_reset;
+    idle_window = 1'b1;
+    dec_cycles(IDLE_CYCLES);
+    idle_window = 1'b0;
+    idle_stretches++;
+  endtask
+
+  // Reset the decoder a given number of cycles after a frame's last symbol
+  task automatic reset_in_decode(int frame, int low, int high);
+    int cut;
+    send_frame(frame, 0);
+    cut = random_range(low, high);
+    dec_cycles(cut);
+    note($sformatf("dec_rst_n %0d cycles after the last symbol, during the decode", cut));
+    dec_phase(0.6);
+    dec_reset(DEC_RESET_MIN);
+    hold_idle(-1, 1'b1, "after dec_rst_n during a decode");
+  endtask
+
+  // Each unit idle after reset, after a frame in each set and after decoder resets
+  task automatic test_idle();
+    int frame_a;
+    int frame_b;
+    int cut;
+    frame_a = (seed + 1) % frame_count;
+    frame_b = (seed + 4) % frame_count;
+    require_variant(V_ONE);
+    require_variant(V_TWO);
+    watchdog_cycles = 12 * frame_budget(2);
+    initial_reset();
+    set_ctrl(CTRL_ONE);
+    ready_mode = READY_ALWAYS;
+    hold_idle(-1, 1'b1, "after reset");
+
+    // One frame into each set, nothing in flight
+    send_frame(frame_a, 0);
+    wait_frames(1, frame_budget(1), "frame into set 0");
+    hold_idle(0, 1'b0, "after one frame in set 0");
+    set_ctrl(CTRL_TWO);
+    send_frame(frame_b, 0);
+    wait_frames(2, frame_budget(2), "frame into set 1");
+    if (last_variant != V_TWO) fail("the frame into set 1 was not decoded with two iterations");
+    hold_idle(1, 1'b0, "after one frame in set 1");
+    set_ctrl(CTRL_ONE);
+
+    // dec_rst_n part way into a frame's input
+    cut = random_range(1, SYMBOLS - 1);
+    note($sformatf("dec_rst_n after %0d symbols of a frame", cut));
+    send_symbols(frame_a, 0, cut, 1'b1, 0);
+    dec_phase(0.3);
+    dec_reset(DEC_RESET_MIN);
+    hold_idle(-1, 1'b1, "after dec_rst_n during input");
+
+    // dec_rst_n in the forward pass of the first half-iteration, then in the second half-iteration
+    // One iteration takes two half-iterations of about 557 cycles.
+    reset_in_decode(frame_b, 20, 500);
+    reset_in_decode(frame_a, 600, 1080);
+    if (frames_seen != 2) fail("a frame cut by dec_rst_n still came out");
+
+    // The next frames decode bit-exact
+    fork
+      begin
+        send_frame(frame_b, 0);
+        send_frame(frame_a, 0);
+      end
+      wait_frames(4, 3 * frame_budget(1), "frames after the decoder resets");
+    join
+    if (last_frame != frame_a) fail("the last frame is not the one sent last");
+    hold_idle(-1, 1'b0, "at the end");
+    check_counters("after the idle stretches");
+  endtask
+
   initial begin
     string text;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1925,6 +2015,7 @@ module sctcm_dec_tb;
       "reset_count": test_reset_count();
       "config_tear": test_config_tear();
       "resets": test_resets();
+      "idle": test_idle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) begin
