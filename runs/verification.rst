@@ -1,109 +1,178 @@
 Verification record
 ===================
 
-The self-checking testbench (``tb/sctcm_dec_tb.sv``) was written from the
-interface specification and the reference model's vectors, separately from the
-RTL. Sign-off runs it on the RTL with Verilator. The figures below come from
-``signoff run signoff/sctcm_dec.toml --only lock,design,bench,coverage,mutants``
-on the frozen RTL of commit ``8e4bf72`` (``build/mutants/so_all``).
+Three benches check the block. They were written from the interface
+specification, the plan and the reference model's vectors, separately from the
+RTL, and the RTL is the frozen one of commit ``8e4bf72`` throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Bench
+     - What it checks
+     - Where it runs
+   * - ``tb/sctcm_dec_tb.sv`` (the design's bench), twelve runs
+     - everything at the ports: bit-exact decodes against the model, the
+       frame period, handshakes, registers, counters and every reset
+     - RTL (bench, coverage, mutants), synthesized and final netlists of both
+       revisions (gatesim)
+   * - ``tb/sctcm_dec_watch_tb.sv`` (``[[extra_bench]]``), the ``idle`` test
+       with seeds 1 to 3
+     - no clock-gate edge and no SRAM select while the decoder is idle (the
+       plan, Clock gates), and each SRAM's select cycles and each worker
+       gate's edges for one frame against the schedule (the plan, Accesses
+       per frame)
+     - RTL and the mutant check's flat design (coverage, mutants). Not at a
+       release, and not on the netlists, since the command's gatesim runs
+       only the design's bench
+   * - ``tb/sctcm_dec_inside_tb.sv``, the ``idle`` test with seeds 1 to 3,
+       through ``tb/run_inside.sh`` (``make test-inside``)
+     - reversal-buffer writes only at forward steps (the plan, Reversal
+       buffer), and every register that ``dec_rst_n`` clears back at its
+       reset value until the next frame (the interface specification,
+       Resets)
+     - RTL only, and the hand-written mutants 19, 96 and 105
+
+The watch bench wraps the design's bench and binds its watchers to the clock
+gate cell (``sg13g2_slgcp_1``) and the three SRAM macros by cell name. These
+cells keep their names in the RTL, in the flat design that the mutant check
+simulates and in the netlists, so the watchers need no name inside the design.
+The ``idle`` test, which the design's bench also holds but does not run,
+keeps the decoder idle for 200 cycles after reset, after one frame in each
+frame set (one and two iterations), after ``dec_rst_n`` during input, during
+the forward pass of the first half-iteration and during the second
+half-iteration, and at the end, and checks that the frames after the resets
+decode bit-exact.
+
+The internal checks name registers inside the design, which the mutant check
+cannot use: it simulates a flattened design in which no register keeps its
+name. They therefore run in a script of their own, which starts from all
+zeros so that only the resets of the run can leave a register off its reset
+value.
+
+The figures below come from ``signoff run signoff/sctcm_dec.toml --only
+design,bench,coverage,mutants`` on commit ``389099c`` (``build/so_mut2``). The
+figures before are those of release 1.3 (``build/mutants/so_all`` on
+``8e4bf72`` and pass 36).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Before
+     - After
    * - bench
-     - 16 of 16 items, twelve runs, 0.93 s of simulation
+     - 16 of 16 items, twelve runs
+     - 16 of 16 items, twelve runs, and three runs of the watch bench
    * - ``bench_frame_cycles``
      - 8,913 (limit 9,600)
+     - 8,913
    * - line coverage
      - 99.38 % (639 of 643)
+     - 99.38 %, the same with or without the watch bench
    * - branch coverage
      - 98.60 % (211 of 214)
-   * - mutants, all modules
-     - 28 of 30 caught, 2 proved equivalent (bar 26 of 30)
-   * - mutants, control logic
-     - 16 of 20 caught, 1 set aside (bar 14 of 20)
+     - 98.60 %, the same
+   * - mutants, all modules (bar 26 of 30)
+     - 28 of 30, 2 proved equivalent (11, 13)
+     - 29 of 30, 1 proved equivalent (11); 27 of 30 by the design's bench
+       alone
+   * - mutants, control logic (bar 14 of 20)
+     - 16 or 17 of 20, 1 set aside (109)
+     - 17 of 20, 1 set aside (109); 16 of 20 by the design's bench alone.
+       18 of 20 in runs in which the command proves 108 equivalent
+
+The uncovered lines and branches are unchanged: the saturation of a relative
+beta below -128 (``siso_worker.sv``, lines 87 to 90) and the scan bypass of
+the reset synchronizer. At a release the command counts the design's bench
+alone, which gives 90% and 80%, both above the bars.
 
 ``tb/run_workers1.sh`` builds the bench with ``WORKERS = 1`` and runs the
 workload against the one-worker vectors: bit-exact, 17,105 cycles a frame
 (limit 19,200).
 
-Mutant survivors
-----------------
+Mutants
+-------
 
-On the frozen RTL (``8e4bf72``) the draw leaves six survivors, one more than
-on ``bd24a81``. Mutant 108 is new, because the recursion and reversal-buffer
-registers changed the text from which the draw is made. The counts below come
-from ``signoff run signoff/sctcm_dec.toml --only mutants`` (build folder
-``build/mutants/so_mut``) and were repeated unchanged with the bench and
-coverage (``build/mutants/so_all``).
+The draw is unchanged since the RTL froze. The table lists every mutant that
+release 1.3 left uncaught or that a new bench catches, with the run of the
+mutant check (``build/so_mut2/mutants/runs/NUMBER.log``) or the check that
+answers it. The mutant check tries the shortest runs first, so the run that
+is named first can differ between runs of the check (``seed=3`` in the CI
+run of ``389099c``).
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 44 44
 
-   * - Draw
-     - Caught
-     - Equivalent or set aside
-     - Survivors
-     - Bar
-   * - all modules
-     - 28 of 30
-     - 2 proved equivalent
-     - 18, 19
-     - 26 of 30
-   * - control logic
-     - 16 of 20
-     - 1 set aside (109)
-     - 96, 99, 105, 108
-     - 14 of 20
+   * - Mutant
+     - Change
+     - Verdict
+   * - 13 (all)
+     - ``sctcm_dec.sv``: the input writer's gate enable stuck at 1
+     - caught by ``sctcm_dec_watch_tb.test=idle,seed=2``: the writer's gate
+       gives an edge while the decoder is idle. Release 1.3's draw found it
+       equivalent.
+   * - 18 (all)
+     - ``icg.sv``: test enable of worker 1's clock gate inverted
+     - caught by ``sctcm_dec_watch_tb.test=idle,seed=2``: worker 1's gate
+       gives an edge in the first idle cycle after reset
+   * - 99 (control)
+     - ``sym_banks.sv``: symbol bank 7 selected in every cycle
+     - caught by ``sctcm_dec_watch_tb.test=idle,seed=2``: bank 7 is
+       selected in the first idle cycle after reset
+   * - 19 (all)
+     - ``siso_worker.sv``: worker 0's ``fwd_branch_valid`` stuck at 1
+     - survives the mutant check. ``tb/run_inside.sh`` fails on it: a slot
+       of worker 0's reversal buffer changes without a forward step
+   * - 96 (control)
+     - ``siso_worker.sv``: worker 0's ``fwd_branch_valid`` never reset
+     - survives the mutant check. ``tb/run_inside.sh`` fails on it: the
+       flag is 1 after ``dec_rst_n`` during the forward pass
+   * - 105 (control)
+     - ``dec_seq.sv``: ``half_q`` never reset
+     - survives the mutant check. ``tb/run_inside.sh`` fails on it: the
+       half-iteration count is 4 after ``dec_rst_n`` during input, after a
+       two-iteration frame
+   * - 108 (control)
+     - ``siso_worker.sv``: worker 1, window bank 1, parity term of
+       ``read_here`` stuck at 1
+     - proved equivalent by ``tb/mutant_proof/`` (below). The command's own
+       proof decides it in some runs and not in others: it was equivalent in
+       pass 34, pass 36 and the CI run of ``389099c``, and survived in pass
+       31, in a clean-checkout run of ``0ef7321`` and in ``build/so_mut2``.
+       With the watch bench the control draw is then 18 or 17 of 20, and
+       by the design's bench alone 17 or 16 of 20, so the control count of a
+       run depends on it.
 
-In release 1.1's run (pass 34) the command itself found mutant 108
-equivalent, so the control draw caught 17 of 20, with 96, 99 and 105
-surviving. The draw of all modules was unchanged.
-
-No survivor changes an output that the bench can see, so no run was added
-and the bench is unchanged. Each survivor was checked against the unmutated
-RTL by a miter of the whole top level, and one of them (108) is proved
-equivalent. The other five rest on the arguments in the table. Their proofs
-stayed undecided, which counts as a fail, so they stay listed as weaknesses
-of the bench.
+Mutants 19, 96 and 105 change no port and no SRAM or clock-gate pin, so no
+run of a bench that the mutant check can simulate sees them. Each one
+differs from the RTL only in registers that are rewritten before they are
+read, as the table below argues, and their proofs stay undecided, so they
+remain listed survivors. The internal checks that catch them run on every
+``make test``.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 56 22
 
    * - Mutant
-     - Why the ports cannot show it
+     - Why no port or SRAM pin shows it
      - Proof
-   * - 18, ``icg.sv``: test enable of worker 1's clock gate inverted
-     - ``scan_en`` is 0 in ``func``, so worker 1 is clocked in every cycle
-       instead of only while a frame decodes. Between frames the count rests
-       at 0, so every stage flag reads "no step", no window bank is accessed
-       and ``half_end`` stays low. The registers without an enable take new
-       values, but each is rewritten in the first cycles of the next frame,
-       before the first forward load at count 5. Only power changes.
-     - undecided (invariant proof, see below)
-   * - 19, ``siso_worker.sv``: worker 0's ``fwd_branch_valid`` stuck at 1
+   * - 19
      - The reversal buffer is also written outside forward steps 0 to 511.
        The writes at steps 512 to 543 go to the slot that the same cycle
        reads, and a read in the cycle of a write returns the old word. The
        writes after step 543 and before step 0 of the next half are
        rewritten by window 0 before the backward pass reads any slot.
      - undecided (invariant proof, see below)
-   * - 96, ``siso_worker.sv``: worker 0's ``fwd_branch_valid`` never reset
+   * - 96
      - After ``dec_rst_n`` the flag can hold 1 until the worker's first clock
        of the next frame, which writes one stale word to slot 0. Forward
        step 0 rewrites slot 0 before it is read.
-     - undecided, its invariant proof was not run
-   * - 99, ``sym_banks.sv``: symbol bank 7 enabled in every cycle
-     - The write enable is unchanged, so only reads are added, in cycles in
-       which no unit uses bank 7. Every symbol word that worker 1 uses is
-       read from the bank in its own cycle, at the same address as without
-       the mutant. The packer reads only even-parity banks, and the outer
-       code takes no symbol metrics. Only power changes.
-     - undecided, no invariants written
-   * - 105, ``dec_seq.sv``: ``half_q`` never reset
+     - undecided
+   * - 105
      - After ``dec_rst_n`` the half-iteration count keeps its old value
        while no frame decodes. Every frame start loads it with 0. While idle
        the workers are gated, the bank reads and the a-priori read need a
@@ -111,13 +180,9 @@ of the bench.
        register takes bank data instead of 0, but it is rewritten with 0
        before the first reversal-buffer write at count 4.
      - undecided (invariant proof, see below)
-   * - 108, ``siso_worker.sv``: worker 1, window bank 1, parity term of
-       ``read_here`` stuck at 1
-     - The read enable rises also in cycles in which window position bit 5
-       is 1. Those cycles lie in the forward pass, where the bank of that
-       parity is being written, and the write term already sets the enable,
-       the write flag and the address.
-     - equivalent
+
+Proofs
+------
 
 Each proof builds a miter of the unmutated RTL against a copy with the one
 mutant written in by hand, in ``func`` (scan inputs at 0) with
@@ -218,6 +283,13 @@ with SymbiYosys, by 3-induction on the sequencer alone, gold against mutant
 (``build/h_mut2/seqcheck``). The proofs still start from all registers at 0.
 The five mutants stay listed as weaknesses of the bench.
 
+The three proofs were run again with the harness of ``389099c``
+(``build/proof_s12``), with the same outcome. 96 (``prove.sh``, no
+invariants) was undecided at the 20-minute limit. 105 with its 69
+invariants proved every invariant, and ``dprove`` left the port miter
+undecided after 553 s. 19 with its 113 invariants was undecided at the
+28-minute limit, with 69 invariants of the reversal-buffer stages unproved.
+
 Design bugs found by the bench
 ------------------------------
 
@@ -226,8 +298,13 @@ event and the next edge (run ``reset_count``). The event flops of ``dec_seq``
 were cleared by the decoder reset. They are now cleared by the host-side reset
 only, and the run passes.
 
-Not run yet
------------
+Findings
+--------
 
-Gate-level simulation of the synthesized and final netlists (sign-off check
-``gatesim``) and the equivalence checks wait for the routed database.
+The new checks pass on the frozen RTL, so they show no design fault. Writing
+the schedule check showed one difference between the plan and the RTL: the
+plan's throughput table gives 556 cycles for an inner and 558 for an outer
+half-iteration, and the sequencer runs 557 for both. Each iteration takes
+1,114 cycles either way, which is what the watch bench checks against the
+worker clock edges, and the workload run measures the frame period itself.
+

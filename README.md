@@ -101,7 +101,8 @@ The test command is:
 
 It runs the model's self-check, the document build, the sign-off function
 checks (`signoff run signoff/sctcm_dec.toml --only lock,design,bench,coverage,mutants`),
-the one-worker simulation, the four-state reset simulation, the flow through
+the one-worker simulation, the internal-state bench on the RTL and on three
+mutants (`tb/run_inside.sh`), the four-state reset simulation, the flow through
 global placement with its constraint and floorplan checks, and the early
 sign-off run on the placed database. It ends with a line of passed and failed
 steps and takes about 8 minutes on 8 cores.
@@ -132,17 +133,22 @@ each revision, the project's own checks of what the command does not measure
 (reset simulation in four states, scan shift through every chain, clock
 insertion and skew over the flip-flop and SRAM clock pins). `make views` also reads each view back with
 `checks/views_readback.tcl`. The block is flat, so
-no timing script across levels is needed.
+no timing script across levels is needed. `make signoff` ends with one table
+of both verdicts and every project check (`checks/signoff_summary.sh`). A
+check that fails and has a row in `signoff/pending` is printed as FAILED and
+listed, as the sign-off command treats a listed item, and make still
+succeeds. Any other failure, a missing log or a check that could not run
+fails make.
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench and the one-worker script |
+| `tb/` | self-checking testbench, the clock-gate and SRAM watch bench, the internal-state bench, the one-worker script and the mutant proofs |
 | `model/` | bit-exact reference model and vector generator |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `checks/` | reset simulation, scan shift and clock-tree measurement |
+| `checks/` | reset simulation, scan shift, clock-tree measurement, loop boxes and the sign-off summary |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and their records |
