@@ -75,12 +75,12 @@ Footprint and pins
 ==================
 
 The die is a 1.5:1 rectangle derived from the synthesized cell area,
-2,177.28 x 1,451.52 um in pass 36, the run of release 1.3. The LEF gives the
+2,177.28 x 1,451.52 um in pass 37, the run of release 1.4. The LEF gives the
 exact size and pin positions. Signals use Metal1 to Metal5 only, and
 TopMetal2 over the block belongs to the chip. Every signal pin is 0.20 um
 wide and 0.72 um deep on the die edge.
 
-The table below is read from the floorplan database of pass 36, whose pins
+The table below is read from the floorplan database of pass 37, whose pins
 the later stages keep. Positions are in um from the lower-left corner of the
 block, along the edge.
 
@@ -203,7 +203,7 @@ own trees against the block's insertion at each corner, or the ``sym_`` and
 come from ``checks/clock_tree.tcl`` on the final database of each revision
 (``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
 ``MODE=func``, one run for each ``CORNER``). The figures are those of pass
-36, the run of release 1.3 (``runs/release-1.3.rst``), in which both
+37, the run of release 1.4 (``runs/release-1.4.rst``), in which both
 revisions are signed off.
 
 .. list-table:: dec_clk insertion delay, functional mode
@@ -246,7 +246,7 @@ Power
 
 The supply pins are VDD and VSS, as vertical TopMetal1 straps 4.0 um wide at
 a pitch of 75.6 um for each net over the full height of the block, 29 for
-VDD and 28 for VSS in pass 36. Each SRAM's VDDARRAY is
+VDD and 28 for VSS in pass 37. Each SRAM's VDDARRAY is
 joined to VDD inside the block.
 
 You must feed the straps from horizontal TopMetal2 straps of both nets at a
@@ -273,20 +273,20 @@ must keep the sum within the chip's own rail budget.
      - ECO revision
    * - Static drop, VDD
      - 3%
-     - 0.11% (1.29 mV), pass 36
-     - 0.11% (1.33 mV), pass 36's ECO
+     - 0.11% (1.29 mV), pass 37
+     - 0.11% (1.33 mV), pass 37's ECO
    * - Static drop, VSS
      - 3%
-     - 0.60% (7.19 mV), pass 36
-     - 0.62% (7.42 mV), pass 36's ECO
+     - 0.60% (7.19 mV), pass 37
+     - 0.62% (7.42 mV), pass 37's ECO
    * - Power on the workload, typical corner
      - none
-     - 110.8 mW at 8.8 ns, pass 36
-     - 114.7 mW at 8.5 ns, pass 36's ECO
+     - 110.8 mW at 8.8 ns, pass 37
+     - 114.7 mW at 8.5 ns, pass 37's ECO
 
 These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
-``signoff/sctcm_dec_eco.toml`` on the final databases of pass 36 and of
-pass 36's ECO, with the activity of the testbench's sustained workload run.
+``signoff/sctcm_dec_eco.toml`` on the final databases of pass 37 and of
+pass 37's ECO, with the activity of the testbench's sustained workload run.
 
 Resets
 ======
@@ -351,9 +351,8 @@ for tape-out while any of its lines is open.
      - Base, 8.8 ns
      - ECO, 8.5 ns
    * - ``signoff run`` result
-     - signed off: pass 36 (release 1.3), SIGNOFF PASS in the run
-     - signed off: pass 36's ECO, SIGNOFF PASS in the ``--record`` run on
-       its databases
+     - signed off: pass 37 (release 1.4), SIGNOFF PASS in the run
+     - signed off: pass 37's ECO, SIGNOFF PASS in the run
    * - Setup and hold, every mode and corner
      - passes: setup +0.155 ns, hold +0.025 ns; at 8.5 ns the same database
        has -0.145 ns (2 endpoints)
@@ -380,6 +379,6 @@ for tape-out while any of its lines is open.
      - not applicable
      - 0.29%, ``checks/eco_budget.tcl`` passes
    * - View read-back (``checks/views_readback.tcl``)
-     - passes on pass 36 (201 pins on their edges, three Liberty corners each
+     - passes on pass 37 (201 pins on their edges, three Liberty corners each
        written in a session of its own)
-     - passes on pass 36's ECO (``make eco-views``)
+     - passes on pass 37's ECO (``make eco-views``)

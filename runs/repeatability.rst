@@ -67,6 +67,14 @@ scripts were run directly, with the inputs that their content stamps list.
      - 4, 8 and 8
      - yes
      - the ECO's ``final.odb`` alike after the same two rounds
+   * - the whole flow, pass 36 (``79ed856``) and pass 37 (``389099c``),
+       each a make signoff in a clean checkout
+     - 7 and 8, as the Makefile pins them
+     - yes
+     - every database from ``8_1_route.odb`` on alike, both ``final.odb``
+       files included. ``5_2_place.odb`` and ``7_cts.odb`` differ in 6 and 3
+       bytes of one net's and one instance's records, which the global route
+       does not carry on. The commits differ in benches and check scripts
 
 Each global placement ends at iteration 1,116 with overflow 0.0991 and HPWL
 2.313537e+06 um, and prints the same timing-driven figures (worst slack

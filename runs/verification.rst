@@ -83,10 +83,16 @@ figures before are those of release 1.3 (``build/mutants/so_all`` on
      - 17 of 20, 1 set aside (109); 16 of 20 by the design's bench alone.
        18 of 20 in runs in which the command proves 108 equivalent
 
+In release 1.4's run (pass 37, ``runs/release-1.4.rst``) the base's sign-off
+run gave 29 of 30 and 17 of 20 (108 survived), and the ECO's 29 of 30 and 18
+of 20 (108 proved equivalent), with the same coverage.
+
 The uncovered lines and branches are unchanged: the saturation of a relative
 beta below -128 (``siso_worker.sv``, lines 87 to 90) and the scan bypass of
 the reset synchronizer. At a release the command counts the design's bench
-alone, which gives 90% and 80%, both above the bars.
+alone. ``signoff run --release`` on release 1.4's databases gave 28 of 30
+and 17 of 20 on both revisions (13 and 108 then proved equivalent, 18 and 99
+surviving), both above the bars.
 
 ``tb/run_workers1.sh`` builds the bench with ``WORKERS = 1`` and runs the
 workload against the one-worker vectors: bit-exact, 17,105 cycles a frame

@@ -8,41 +8,46 @@ edge, a 32-bit decoded output on the east edge and an AHB-Lite register slave
 on the north edge. The base revision is timed at 8.8 ns, and a timing ECO on
 its routed database reaches 8.5 ns.
 
-![Routed layout of the base revision, pass 36, release 1.3](runs/img/final_pass35.png)
+![Routed layout of the base revision, release 1.4 (pass 37, the same database as pass 35)](runs/img/final_pass35.png)
 
-Release 1.3 is commit `79ed856`. Its run, pass 36, is `make -j2 signoff` in a
+Release 1.4 is commit `389099c`. Its run, pass 37, is `make -j2 signoff` in a
 clean checkout, run once without a stop: it built both revisions from
 synthesis to GDS and hand-off views, ran the sign-off command on each and the
-project's own checks on each database (`runs/release-1.3.rst`). Each worker's
-datapath lies in one region that both its window banks face, with the symbol
-channels kept to their pin strips (`runs/arrangements.rst`), and the flow
-repeats exactly at its thread counts (`runs/repeatability.rst`).
+project's own checks on each database, and ended with exit 0
+(`runs/release-1.4.rst`). Each worker's datapath lies in one region that both
+its window banks face, with the symbol channels kept to their pin strips
+(`runs/arrangements.rst`), and the flow repeats exactly at its thread counts:
+pass 37 gave the same databases as pass 36 (`runs/repeatability.rst`).
 
-**Both revisions sign off.** The base gives SIGNOFF PASS at 8.8 ns in the run
-itself (setup +0.155 ns, hold met, DRC, LVS and antennas clean). The ECO
-meets 8.5 ns after two rounds (setup +0.263 ns, hold met) with 0.29% of cells
-touched, equivalent to the base, and gives SIGNOFF PASS in `signoff run
---record` on the run's databases. The run's own ECO verdict failed only its
-record check, because `runs/signoff.csv` held release 1.2's ECO figures.
+**Both revisions sign off.** In the run itself the base gives SIGNOFF PASS at
+8.8 ns (setup +0.155 ns, hold met, DRC, LVS and antennas clean), and the ECO
+gives SIGNOFF PASS at 8.5 ns after two rounds (setup +0.263 ns, hold met),
+with 0.29% of cells touched and equivalent to the base. Both record checks
+pass against `runs/signoff.csv`.
+
+The bench gained a clock-gate and SRAM watch bench, which catches mutants 18
+and 99 of the draw in the mutant check, and an internal-state bench on the
+RTL, which catches 19, 96 and 105 when they are written into a copy of the
+RTL (`runs/verification.rst`). 19, 96 and 105 still survive the mutant check,
+which simulates a flat design in which no register keeps its name, and their
+proofs stay undecided.
 
 One target of the project is missed: the recursion loops are not compact. No
 loop keeps its cells within 200 by 200 um (`checks/loop_box.tcl`), although
-both revisions meet timing with them. The miss stands in `signoff/pending`.
+both revisions meet timing with them. The miss stands in `signoff/pending`,
+and `make signoff` prints it as a listed failure.
 
-Releases 1.1 (`c29085e`, pass 34) and 1.2 (`bcdfc63`, pass 35) are recorded in
-`runs/release-1.1.rst` and `runs/release-1.2.rst`. Since release 1.3, main has
-changed only comments, documents and records; the layout scripts run as in
-the release.
+Releases 1.1 to 1.3 (`c29085e`, `bcdfc63` and `79ed856`, passes 34 to 36)
+are recorded in `runs/release-1.1.rst` to `runs/release-1.3.rst`.
 
 The RTL is frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
-The figures are pass 36's, release 1.3 (`79ed856`): from `signoff run` on
-each revision's final database in the run's `make signoff` and in the ECO's
-`--record` run that wrote `runs/signoff.csv`, from `checks/run_all.sh`,
-`checks/loop_box.tcl` and `flow/check_floorplan.tcl` in the same run, and from
-the flow's logs.
+The figures are pass 37's, release 1.4 (`389099c`): from `signoff run` on
+each revision's final database in the run's `make signoff`, from
+`checks/run_all.sh`, `checks/loop_box.tcl` and `flow/check_floorplan.tcl` in
+the same run, and from the flow's logs.
 
 | Target | Limit | Base (8.8 ns) | ECO (8.5 ns) |
 |---|---|---|---|
@@ -50,7 +55,7 @@ the flow's logs.
 | Frame period, one worker | at most 19,200 cycles | 17,105 cycles (`tb/run_workers1.sh`) | same RTL |
 | Bit-exact with the model | every decoded bit | 9 frames x 4 variants exact | same RTL |
 | Line and branch coverage | 90% | 99.38% and 98.60% | same RTL |
-| Mutants caught | 85% of all, 70% of control | 28 of 30, 17 of 20 (`runs/verification.rst`) | same draw |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 (`runs/verification.rst`) | 29 of 30, 18 of 20 (108 proved equivalent in this run) |
 | Cells after synthesis | about 31,000 planned | 41,178 | 41,178 |
 | SRAM macros | 14 | 14 | 14 |
 | Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | same |
@@ -69,7 +74,8 @@ the flow's logs.
 | Antenna | clean | clean | clean |
 | `rtl` and `equiv` comparison | pass | pass | `equiv` against the base netlist and `rtl` pass |
 | ECO budget | at most 3% of instances | | 0.29% (153 of 52,460 cells), `checks/eco_budget.tcl` passes |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed (`--record` run) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS (design's bench alone: 28 of 30, 17 of 20) | SIGNOFF PASS (the same) |
 | Recursion loop boxes | 200 x 200 um, no macro inside | 237 x 91 to 383 x 53 um, one over a macro | same |
 
 `checks/run_all.sh` passes all ten of the project's checks on each revision
@@ -80,9 +86,11 @@ slow, typical and fast, ECO 0.424, 0.338 and 0.286 ns). `flow/check_floorplan.tc
 final databases. Both revisions' views were built by make and read back
 (`checks/views_readback.tcl`).
 
-The five mutants that survive at `8e4bf72` besides the one proved equivalent
-are listed as bench weaknesses in `runs/verification.rst`, with their proof
-harness in `tb/mutant_proof/`.
+Mutants 19, 96 and 105 survive the mutant check and are listed as bench
+weaknesses in `runs/verification.rst`, with the internal checks that catch
+them on the RTL and their proof harness in `tb/mutant_proof/`. Mutant 108 is
+proved equivalent by that harness, and the command's own proof decides it in
+some runs only, so the control count is 17 or 18 of 20.
 
 ## Using the repository
 
