@@ -4,13 +4,32 @@ TEST_JOBS := 8
 
 .PHONY: test test-model test-signoff test-workers1 test-inside test-reset test-docs test-flow test-early
 
+# The three simulation steps run beside the sign-off function checks, each into its own
+# log, which is printed when the step ends. The flow steps run last.
+FIRST_TESTS := test-model test-docs test-signoff
+SIDE_TESTS := test-workers1 test-inside test-reset
+LAST_TESTS := test-flow test-early
+
 test:
 	@mkdir -p $(TEST_OUT)
-	@passed=0; failed=0; \
-	for step in test-model test-docs test-signoff test-workers1 test-inside test-reset test-flow test-early; do \
-	  echo "test: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "test: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "test: $$step FAILED"; fi; \
+	@passed=0; failed=0; pids=(); \
+	judge() { \
+	  if [ "$$2" -eq 0 ]; then passed=$$((passed + 1)); echo "test: $$1 passed"; \
+	  else failed=$$((failed + 1)); echo "test: $$1 FAILED"; fi; \
+	}; \
+	for step in $(SIDE_TESTS); do \
+	  $(MAKE) --no-print-directory $$step > $(TEST_OUT)/$$step.log 2>&1 & pids+=($$!); \
+	done; \
+	for step in $(FIRST_TESTS); do \
+	  echo "test: $$step"; $(MAKE) --no-print-directory $$step; judge $$step $$?; \
+	done; \
+	index=0; \
+	for step in $(SIDE_TESTS); do \
+	  wait $${pids[$$index]}; status=$$?; index=$$((index + 1)); \
+	  echo "test: $$step"; cat $(TEST_OUT)/$$step.log; judge $$step $$status; \
+	done; \
+	for step in $(LAST_TESTS); do \
+	  echo "test: $$step"; $(MAKE) --no-print-directory $$step; judge $$step $$?; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -64,7 +64,8 @@ figures before are those of release 1.3 (``build/mutants/so_all`` on
      - After
    * - bench
      - 16 of 16 items, twelve runs
-     - 16 of 16 items, twelve runs, and three runs of the watch bench
+     - 16 of 16 items, twelve runs, and three runs of the watch bench of
+       about 0.1 s each
    * - ``bench_frame_cycles``
      - 8,913 (limit 9,600)
      - 8,913

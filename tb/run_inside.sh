@@ -24,12 +24,13 @@ for macro in RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_I
 done
 
 # Build the bench on one copy of the RTL
+# The runs are short, so the C++ is compiled without optimization, which builds three times faster.
 build() {
   local name=$1 sources=$2
   # shellcheck disable=SC2086
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    --top-module sctcm_dec_inside_tb --Mdir "$out/$name/obj" -o bench -j 2 \
+    --top-module sctcm_dec_inside_tb --Mdir "$out/$name/obj" -o bench -j 2 -CFLAGS -O0 \
     $sources tb/sctcm_dec_tb.sv tb/sctcm_dec_inside_tb.sv $models > "$out/$name/build.log" 2>&1
 }
 
