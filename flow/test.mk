@@ -4,11 +4,12 @@ TEST_JOBS := 8
 
 .PHONY: test test-model test-signoff test-workers1 test-inside test-reset test-docs test-flow test-early
 
-# The three simulation steps run beside the sign-off function checks, each into its own
-# log, which is printed when the step ends. The flow steps run last.
+# The flow to global placement and the three simulation steps run beside the sign-off
+# function checks, each into its own log, which is printed when the step ends. The early
+# sign-off run on the placed database comes last.
 FIRST_TESTS := test-model test-docs test-signoff
-SIDE_TESTS := test-workers1 test-inside test-reset
-LAST_TESTS := test-flow test-early
+SIDE_TESTS := test-flow test-workers1 test-inside test-reset
+LAST_TESTS := test-early
 
 test:
 	@mkdir -p $(TEST_OUT)

@@ -145,13 +145,16 @@ run of ``389099c``).
    * - 108 (control)
      - ``siso_worker.sv``: worker 1, window bank 1, parity term of
        ``read_here`` stuck at 1
-     - proved equivalent by ``tb/mutant_proof/`` (below). The command's own
-       proof decides it in some runs and not in others: it was equivalent in
-       pass 34, pass 36 and the CI run of ``389099c``, and survived in pass
-       31, in a clean-checkout run of ``0ef7321`` and in ``build/so_mut2``.
-       With the watch bench the control draw is then 18 or 17 of 20, and
-       by the design's bench alone 17 or 16 of 20, so the control count of a
-       run depends on it.
+     - proved equivalent by ``tb/mutant_proof/`` (below), after about 5
+       minutes of signal correspondence. The command leaves a proof
+       undecided after about a minute, and its verdict on 108 varies from
+       run to run, which is read as its proof ending just inside or just
+       outside that time. 108 was equivalent in pass 34, pass 36, the CI run
+       of ``389099c``, pass 37's ECO run and both ``--release`` runs of
+       release 1.4, and survived in pass 31, a clean-checkout run of
+       ``0ef7321``, ``build/so_mut2`` and pass 37's base run. With the watch
+       bench the control draw is then 18 or 17 of 20, and by the design's
+       bench alone 17 or 16 of 20.
 
 Mutants 19, 96 and 105 change no port and no SRAM or clock-gate pin, so no
 run of a bench that the mutant check can simulate sees them. Each one
