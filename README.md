@@ -112,8 +112,10 @@ checks (`signoff run signoff/sctcm_dec.toml --only lock,design,bench,coverage,mu
 the one-worker simulation, the internal-state bench on the RTL and on three
 mutants (`tb/run_inside.sh`), the four-state reset simulation, the flow through
 global placement with its constraint and floorplan checks, and the early
-sign-off run on the placed database. It ends with a line of passed and failed
-steps and takes about 8 minutes on 8 cores.
+sign-off run on the placed database. The flow and the three simulation steps
+run beside the sign-off checks, each into its own log under `build/test/`,
+which is printed when the step ends. It ends with a line of passed and failed
+steps and took 6.2 minutes on a clean checkout of this machine's 15 cores.
 
 Flow stages are make targets, each writing a database under `build/flow/`:
 `synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `grt`, then `cts`,
