@@ -16,8 +16,9 @@ synthesis to GDS and hand-off views, ran the sign-off command on each and the
 project's own checks on each database, and ended with exit 0
 (`runs/release-1.4.rst`). Each worker's datapath lies in one region that both
 its window banks face, with the symbol channels kept to their pin strips
-(`runs/arrangements.rst`), and the flow repeats exactly at its thread counts:
-pass 37 gave the same databases as pass 36 (`runs/repeatability.rst`).
+(`runs/arrangements.rst`), and the flow repeats at its thread counts:
+pass 37 gave the same databases as pass 36 from the global route on
+(`runs/repeatability.rst`).
 
 **Both revisions sign off.** In the run itself the base gives SIGNOFF PASS at
 8.8 ns (setup +0.155 ns, hold met, DRC, LVS and antennas clean), and the ECO
