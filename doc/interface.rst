@@ -268,7 +268,8 @@ the table shows.
      - +1
    * - Repeated ``sym_sof`` (on consecutive symbols)
      - Each one restarts the frame, as above.
-     - +1 for each after the first
+     - Revision A: +1 for each after the first. Revision B: none after the
+       first, so only the first can count (as an early ``sym_sof``).
    * - Missing ``sym_sof`` (symbols while no frame is open)
      - The symbols are accepted and dropped.
      - +1 for each run
@@ -279,6 +280,11 @@ the table shows.
    * - ``sym_sof`` while no set is free or filling
      - ``sym_ready`` is low, so the symbol waits.
      - none
+
+Revision B does not count the repeats because the demodulator's frame
+synchronizer holds ``sym_sof`` for several symbols when it reacquires. Note
+that in revision B a ``sym_sof`` on the symbol after the one that opened the
+frame is a repeat and not an early ``sym_sof``.
 
 A run is the sequence of symbols accepted while no frame is open, and it ends
 only when an accepted ``sym_sof`` opens a frame, so a gap in ``sym_valid``
@@ -374,6 +380,33 @@ Transfers
 ``ENABLE`` is in lane 0 and ``ITER_M1`` in lane 1, so a byte write to 0x006
 or 0x007, or a halfword write to 0x006, leaves ``CTRL`` unchanged.
 
+Revisions
+---------
+
+The block is built in two revisions from the same RTL. You select revision
+B with the define ``SCTCM_REV_B``, and each revision has its own design
+description for the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 18 26
+
+   * - Revision
+     - Builds
+     - Define
+     - Design description
+   * - A
+     - the base at 8.8 ns and its timing ECO at 8.5 ns
+     - none
+     - ``design.json``
+   * - B
+     - the metal-only revision
+     - ``SCTCM_REV_B``
+     - ``designs/sctcm_dec_b.json``
+
+The two differ only in the value of ``ID`` and in the count of a repeated
+``sym_sof`` (see Frame starts).
+
 Register map
 ------------
 
@@ -389,8 +422,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x5C7D_0100
-     - constant
+     - 0x5C7D_0100 (A), 0x5C7D_0101 (B)
+     - constant, with the metal revision numbered in the low byte
    * - 0x004
      - ``CTRL``
      - RW

@@ -13,8 +13,14 @@ foreach master $sram_masters {
   read_liberty -overwrite -setattr liberty_cell -lib [sram_view $master lib $macro_corner($synth_corner)]
 }
 
-# elaborate the RTL
-read_slang -D SYNTHESIS --top $design --ignore-assertions {*}$rtl_files
+# elaborate the RTL, with the revision's defines
+set defines [list -D SYNTHESIS]
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -D $name
+  }
+}
+read_slang {*}$defines --top $design --ignore-assertions {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 

@@ -29,7 +29,12 @@ module ahb_regs (
   input  logic        st_sending
 );
 
+  // Number the metal revision in the low byte
+`ifdef SCTCM_REV_B
+  localparam logic [31:0] ID_VALUE = 32'h5C7D_0101;
+`else
   localparam logic [31:0] ID_VALUE = 32'h5C7D_0100;
+`endif
 
   localparam logic [2:0] INDEX_ID         = 3'd0;
   localparam logic [2:0] INDEX_CTRL       = 3'd1;

@@ -31,7 +31,14 @@ module sym_writer (
   assign frame_close = accept && !sym_sof && open_q && (count_q == 10'd1023);
 
   // Flag a sof inside an open frame, and the first of a run of symbols with no frame
+  // Revision B does not flag a sof right after the sof that opened the frame,
+  // because the demodulator holds sym_sof for several symbols when it
+  // reacquires. Only frame_open sets count_q to 1.
+`ifdef SCTCM_REV_B
+  assign sof_error = (accept && sym_sof && open_q && (count_q != 10'd1)) || (accept && !sym_sof && !open_q && !orphan_q);
+`else
   assign sof_error = (accept && sym_sof && open_q) || (accept && !sym_sof && !open_q && !orphan_q);
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -19,7 +19,13 @@ module sctcm_dec_tb;
   localparam logic [11:0] ADDR_FRAMES_IN = 12'h010;
   localparam logic [11:0] ADDR_FRAMES_OUT = 12'h014;
   localparam logic [11:0] ADDR_SOF_ERRORS = 12'h018;
+`ifdef SCTCM_REV_B
+  localparam string REVISION = "B";
+  localparam logic [31:0] ID_VALUE = 32'h5C7D_0101;
+`else
+  localparam string REVISION = "A";
   localparam logic [31:0] ID_VALUE = 32'h5C7D_0100;
+`endif
   localparam logic [31:0] CTRL_RESET = 32'h0000_0701;
   localparam logic [31:0] CTRL_FIELDS = 32'h0000_0701;
   localparam logic [31:0] CTRL_ONE = 32'h0000_0001;
@@ -33,6 +39,13 @@ module sctcm_dec_tb;
   localparam int COUNT_IN = 0;
   localparam int COUNT_OUT = 1;
   localparam int COUNT_SOF = 2;
+
+  // Revision B does not count a sof on the symbol after the one that opened the frame
+`ifdef SCTCM_REV_B
+  localparam bit REPEAT_COUNTS = 1'b0;
+`else
+  localparam bit REPEAT_COUNTS = 1'b1;
+`endif
 
   // Reset lengths and crossing bounds of the interface specification
   localparam int DEC_RESET_MIN = 2;
@@ -430,7 +443,7 @@ module sctcm_dec_tb;
     symbols_taken++;
     last_symbol_cycle = dec_cycle;
     if (sym_sof) begin
-      if (writer_open) count_event(COUNT_SOF);
+      if (writer_open && (REPEAT_COUNTS || writer_count != 1)) count_event(COUNT_SOF);
       writer_open = 1'b1;
       writer_count = 0;
       writer_run = 1'b0;
@@ -785,6 +798,8 @@ module sctcm_dec_tb;
       return;
     end
     op_rdata[i] = hrdata;
+    if (word == ADDR_ID && hrdata != ID_VALUE)
+      fail($sformatf("ID reads %08h at 0x%03h (size %0d), expected %08h in revision %s", hrdata, op_addr[i], op_size[i], ID_VALUE, REVISION));
     expected = '0;
     case (word)
       ADDR_ID: expected = ID_VALUE;
@@ -887,30 +902,45 @@ module sctcm_dec_tb;
     wait_config_match($sformatf("CTRL %08h", value));
   endtask
 
+  // Compare one counter with the model, which then takes the value read
+  function automatic void compare_counter(int index, logic [31:0] value, string what);
+    string name;
+    case (index)
+      COUNT_IN: name = "FRAMES_IN";
+      COUNT_OUT: name = "FRAMES_OUT";
+      default: name = "SOF_ERRORS";
+    endcase
+    if (64'(value) < count_low[index] || 64'(value) > count_high[index]) begin
+      if (count_low[index] == count_high[index])
+        fail($sformatf("%s: %s reads %0d, expected %0d", what, name, value, count_low[index]));
+      else
+        fail($sformatf("%s: %s reads %0d, expected %0d to %0d", what, name, value, count_low[index], count_high[index]));
+    end
+    count_low[index] = 64'(value);
+    count_high[index] = 64'(value);
+  endfunction
+
   // Compare the counters with the model once no event is in flight
   task automatic check_counters(string what);
     logic [31:0] value;
-    string names [3];
     logic [11:0] addresses [3];
-    names[0] = "FRAMES_IN";
-    names[1] = "FRAMES_OUT";
-    names[2] = "SOF_ERRORS";
     addresses[0] = ADDR_FRAMES_IN;
     addresses[1] = ADDR_FRAMES_OUT;
     addresses[2] = ADDR_SOF_ERRORS;
     while ($realtime < last_event_ns + EVENT_FLIGHT_NS) hclk_cycles(4);
     for (int index = 0; index < 3; index++) begin
       reg_read(addresses[index], value);
-      if (64'(value) < count_low[index] || 64'(value) > count_high[index]) begin
-        if (count_low[index] == count_high[index])
-          fail($sformatf("%s: %s reads %0d, expected %0d", what, names[index], value, count_low[index]));
-        else
-          fail($sformatf("%s: %s reads %0d, expected %0d to %0d", what, names[index], value, count_low[index], count_high[index]));
-      end
-      count_low[index] = 64'(value);
-      count_high[index] = 64'(value);
+      compare_counter(index, value, what);
     end
     note($sformatf("%s: FRAMES_IN %0d, FRAMES_OUT %0d, SOF_ERRORS %0d as expected", what, count_low[0], count_low[1], count_low[2]));
+  endtask
+
+  // Compare SOF_ERRORS alone while frames may still be coming out
+  task automatic check_sof_errors(string what);
+    logic [31:0] value;
+    while (events_in_flight(COUNT_SOF) > 0) hclk_cycles(4);
+    reg_read(ADDR_SOF_ERRORS, value);
+    compare_counter(COUNT_SOF, value, what);
   endtask
 
   // Cover a crossing's bound in decoder cycles
@@ -1338,19 +1368,22 @@ module sctcm_dec_tb;
     check_counters("after ENABLE");
   endtask
 
-  // Frame-start errors
-  task automatic sof_case(string what, longint errors_before, longint expected_errors);
+  // Frame-start errors, compared in the model and in SOF_ERRORS
+  task automatic sof_case(string what, longint errors_before, longint expected_a, longint expected_b);
+    longint expected;
+    expected = REPEAT_COUNTS ? expected_a : expected_b;
     dec_cycles(4);
-    if (count_low[COUNT_SOF] - errors_before != expected_errors)
-      fail($sformatf("bench: %s counted %0d SOF errors in the model, expected %0d", what, count_low[COUNT_SOF] - errors_before, expected_errors));
-    note($sformatf("%s: %0d SOF error(s)", what, expected_errors));
+    if (count_low[COUNT_SOF] - errors_before != expected)
+      fail($sformatf("bench: %s counted %0d SOF errors in the model, expected %0d", what, count_low[COUNT_SOF] - errors_before, expected));
+    check_sof_errors(what);
+    note($sformatf("%s: %0d SOF error(s)", what, expected));
   endtask
 
   task automatic test_sof();
     longint errors_start;
     longint frames_before;
     require_variant(V_ONE);
-    watchdog_cycles = 14 * frame_budget(1);
+    watchdog_cycles = 20 * frame_budget(1);
     initial_reset();
     set_ctrl(CTRL_ONE);
     ready_mode = READY_ALWAYS;
@@ -1358,43 +1391,84 @@ module sctcm_dec_tb;
     // Missing: symbols with no frame open, then a proper frame
     errors_start = count_low[COUNT_SOF];
     send_symbols(2, 0, 100, 1'b0, 0);
-    sof_case("missing sof", errors_start, 1);
+    sof_case("missing sof", errors_start, 1, 1);
     send_frame(2 % frame_count, 0);
 
     // Early: a restart 500 symbols into a frame
     errors_start = count_low[COUNT_SOF];
     send_symbols(3 % frame_count, 0, 500, 1'b1, 0);
     send_frame(4 % frame_count, 0);
-    sof_case("early sof", errors_start, 1);
+    sof_case("early sof", errors_start, 1, 1);
 
     // Repeated: sof on two symbols in a row
     errors_start = count_low[COUNT_SOF];
     send_noise(1, 100);
     send_frame(5 % frame_count, 0);
-    sof_case("repeated sof", errors_start, 1);
+    sof_case("repeated sof, run of 2", errors_start, 1, 0);
+
+    // Repeated: sof on three symbols in a row
+    errors_start = count_low[COUNT_SOF];
+    send_noise(2, 100);
+    send_frame(1 % frame_count, 0);
+    sof_case("repeated sof, run of 3", errors_start, 2, 0);
+
+    // Repeated with sym_valid low between the symbols, while sym_sof toggles
+    errors_start = count_low[COUNT_SOF];
+    send_noise(1, 100);
+    symbol_idle(3);
+    send_noise(1, 100);
+    symbol_idle(6);
+    send_frame(0 % frame_count, 0);
+    sof_case("repeated sof with sym_valid gaps", errors_start, 2, 0);
+
+    // Repeated, starting as an early sof 300 symbols into a frame
+    errors_start = count_low[COUNT_SOF];
+    send_symbols(8 % frame_count, 0, 300, 1'b1, 0);
+    send_noise(2, 100);
+    send_frame(8 % frame_count, 0);
+    sof_case("early sof, run of 3", errors_start, 3, 1);
+
+    // Repeated, starting on the 1,024th symbol, with gaps up to the frame's end
+    errors_start = count_low[COUNT_SOF];
+    send_symbols(6 % frame_count, 0, SYMBOLS - 1, 1'b1, 0);
+    send_noise(1, 100);
+    symbol_idle(2);
+    send_frame(6 % frame_count, 20);
+    sof_case("sof on the last symbol, run of 2", errors_start, 2, 1);
 
     // Late: a run of symbols past the end of a frame, then the next frame
     errors_start = count_low[COUNT_SOF];
     send_frame(6 % frame_count, 0);
     send_noise(3, 0);
     send_frame(7 % frame_count, 0);
-    sof_case("late sof", errors_start, 1);
+    sof_case("late sof", errors_start, 1, 1);
 
     // Early by one: sof on the 1024th symbol of an open frame
     errors_start = count_low[COUNT_SOF];
     send_symbols(3 % frame_count, 0, SYMBOLS - 1, 1'b1, 0);
     send_frame(3 % frame_count, 0);
-    sof_case("sof on the last symbol", errors_start, 1);
+    sof_case("sof on the last symbol", errors_start, 1, 1);
 
     // On time: sof right after the 1024th symbol is no error
     errors_start = count_low[COUNT_SOF];
     send_frame(2 % frame_count, 0);
     send_frame(4 % frame_count, 0);
-    sof_case("sof just after a frame", errors_start, 0);
+    sof_case("sof just after a frame", errors_start, 0, 0);
 
     drain(8 * frame_budget(1), "sof cases");
-    if (frames_seen != 8) fail($sformatf("%0d frames out, 8 expected", frames_seen));
+    if (frames_seen != 12) fail($sformatf("%0d frames out, 12 expected", frames_seen));
     check_counters("after the sof cases");
+
+    // Drop sym_ready between two sof symbols by a decoder reset, which closes the first frame
+    // A frame that is filling keeps sym_ready high, so only a reset can lower it there.
+    errors_start = count_low[COUNT_SOF];
+    send_noise(1, 100);
+    dec_reset(DEC_RESET_MIN);
+    send_frame(5 % frame_count, 0);
+    sof_case("sof, decoder reset, sof", errors_start, 0, 0);
+    drain(2 * frame_budget(1), "frame after the decoder reset");
+    if (frames_seen != 13) fail($sformatf("%0d frames out, 13 expected", frames_seen));
+    check_counters("after the decoder reset");
 
     // A write of any size clears a counter
     ops_clear();
@@ -1642,8 +1716,10 @@ module sctcm_dec_tb;
   endtask
 
   // One SOF error event, then a reset at a chosen delay after it
+  // Revision B counts no sof on the second symbol of a frame, so a plain symbol goes there first.
   task automatic event_then_reset(bit host, int offset);
     if (!writer_open) send_noise(1, 100);
+    if (!REPEAT_COUNTS && writer_count == 1) send_noise(1, 0);
     send_noise(1, 100);
     if (host) begin
       if (offset > 0) hclk_cycles(offset);
@@ -1667,6 +1743,11 @@ module sctcm_dec_tb;
     while (frames_seen < target) dec_cycles(1);
     ready_mode = READY_NEVER;
     if (dec_cycle != last_eof_cycle + 1) fail("bench: out_eof edge not just passed");
+  endtask
+
+  // Alternate sof and plain symbols, one on each decoder edge
+  task automatic sof_every_other(int count);
+    for (int i = 0; i < count; i++) send_noise(1, i % 2 == 0 ? 100 : 0);
   endtask
 
   // Each reset alone in every cycle of a count event
@@ -1699,10 +1780,12 @@ module sctcm_dec_tb;
     set_ctrl(CTRL_ONE);
 
     // hresetn across a stream of events, one on every decoder edge
-    note("hresetn during a SOF error on every edge");
+    // Revision B counts no sof right after a sof, so there its stream has an event on every other edge.
+    note(REPEAT_COUNTS ? "hresetn during a SOF error on every edge" : "hresetn during a SOF error on every other edge");
     for (int offset = 0; offset < 6; offset++) begin
       fork
-        send_noise(40, 100);
+        if (REPEAT_COUNTS) send_noise(40, 100);
+        else sof_every_other(40);
         begin
           dec_cycles(10 + offset);
           host_reset(host_reset_min());
@@ -2000,7 +2083,7 @@ module sctcm_dec_tb;
       for (int i = 0; i < 64; i++) event_ring[index][i] = -1.0e9;
     end
     #0;
-    note($sformatf("seed %0d, decoder period %0.2f ns, AHB period %0.2f ns", seed, dec_period_ns, HCLK_PERIOD_NS));
+    note($sformatf("revision %s, seed %0d, decoder period %0.2f ns, AHB period %0.2f ns", REVISION, seed, dec_period_ns, HCLK_PERIOD_NS));
     load_cases();
     if (workers == 1 && test_name != "workload") fail("only the workload runs with one worker");
     case (test_name)
