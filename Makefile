@@ -61,7 +61,7 @@ $(FLOW_OUT)/pdn.inputs: flow/pdn.tcl $(COMMON) $(FLOW_OUT)/3_scan.odb FORCE
 $(FLOW_OUT)/gpl.inputs: flow/gpl.tcl $(COMMON) $(FLOW_OUT)/4_pdn.odb FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(FLOW_OUT)/place.inputs: flow/place.tcl $(COMMON) $(FLOW_OUT)/5_1_gpl.odb FORCE
+$(FLOW_OUT)/place.inputs: flow/place.tcl flow/spares.tcl $(COMMON) $(FLOW_OUT)/5_1_gpl.odb FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(FLOW_OUT)/grt.inputs: flow/grt.tcl $(COMMON) $(FLOW_OUT)/5_2_place.odb FORCE
@@ -102,4 +102,5 @@ clean:
 	rm -rf $(FLOW_OUT)
 include flow/backend.mk
 include flow/eco.mk
+include flow/meco.mk
 include flow/test.mk

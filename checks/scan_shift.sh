@@ -68,10 +68,11 @@ done < "$report"
 [ $chains -eq 8 ] || fail "$report lists $chains chains, not 8"
 [ $(printf '%s\n' "${plusargs[@]}" | cut -d= -f1 | sort -u | wc -l) -eq 8 ] || fail "$report lists a chain twice"
 
-# Count the flip-flops, since full scan leaves none outside the chains
+# Count the flip-flops, since full scan leaves none outside the chains but the spare ones
 chained=$(( $(printf '%s\n' "${plusargs[@]}" | cut -d= -f2 | paste -sd+) ))
-flops=$(grep -cE '^\s*sg13g2_(df|sdf)[a-z0-9_]*\s' "$netlist")
-echo "$check: $flops flip-flops in the netlist, $chained in the chains"
+flops=$(grep -E '^\s*sg13g2_(df|sdf)[a-z0-9_]*\s' "$netlist" | grep -cvE '^\s*\S+\s+spare_')
+spares=$(grep -cE '^\s*sg13g2_(df|sdf)[a-z0-9_]*\s+spare_' "$netlist")
+echo "$check: $flops flip-flops in the netlist, $chained in the chains, $spares spare flip-flops on none"
 [ "$flops" -eq "$chained" ] || fail "$((flops - chained)) flip-flops of the netlist are in no chain"
 
 # Compile

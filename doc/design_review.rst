@@ -7,8 +7,11 @@ Each fault below was shown with a concrete failing case, and the plan and the
 specification carry its fix. Rows R1 to R12 come from the first review, and
 rows S1 to S3 from a second review of the revised plan. Rows F1 to F5 come
 from a review of the split macro arrangement of release 1.1, against the
-requirements and the floorplan sections of the plan alone. Work that later
-changes the architecture is reviewed in the same way and added here.
+requirements and the floorplan sections of the plan alone. Rows P1 to P9
+come from a review of the spare cells and the metal-only ECO, against the
+plan's sections on both and their scripts, before the first full run with
+spares. Work that later changes the architecture is reviewed in the same way
+and added here.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +231,77 @@ changes the architecture is reviewed in the same way and added here.
      - The plan states that the SDC sets no clock-path slew limit and that
        the sign-off clock check holds every clock pin to 150 ps at typical.
      - sign-off ``clocks`` of pass 33
+   * - P1
+     - Every spare flip-flop had its clock pin on no net: the script tied only
+       pins of signal use, and ``CLK`` of ``sg13g2_sdfrbp_1`` has clock use.
+       The 23 clock inputs floated, and using a spare flop would have added a
+       clock sink, which the frozen clock tree forbids.
+     - serious
+     - Pins are taken by direction, and ``CLK`` joins ungated ``dec_clk``
+       before the tree is built.
+     - placement stage of pass 38 (23 spare flip-flops on ``dec_clk``),
+       ``clock_tree`` checks of pass 38
+   * - P2
+     - ``flow/meco.tcl`` stopped on its first call of ``buffered_input``
+       with a missing bracket.
+     - serious
+     - Corrected.
+     - metal ECO stage of pass 38
+   * - P3
+     - Only a cluster's first point was tested. The tile cluster at (1490,
+       726) um started 4.6 um west of the crossbar channel's mouth, and after
+       legalization 23 of its 26 cells stood in the soft blockage there. By
+       the plan's 150 um rule, six more clusters had cells in channels.
+     - serious
+     - The whole cluster box with 15 um of room is tested, a channel is a
+       gap under 120 um between keep-outs, and the placement stage stops if a
+       legalized spare cell breaks the rule.
+     - placement stage of pass 38 (every spare cell clear)
+   * - P4
+     - The metal ECO kept the other wires and failed only on router markers
+       and antenna nets, while the router can leave nets open on a database
+       that it reads back (DRT-1010, DRT-0206).
+     - serious
+     - The stage fails on any signal net without wires and on negative
+       slack. It stopped with DRT-0206 on two clock trunk nets in a trial,
+       so the 14 trunk nets are routed again with the patch.
+     - metal ECO stage of pass 38, sign-off ``routing`` of revision B
+   * - P5
+     - Nothing built or signed off revision B, and the requirements put an
+       ECO's RTL change in a patch applied to a copy.
+     - serious
+     - Make targets for revision B's synthesis, the metal ECO, its GDS,
+       views and mask list, and ``signoff/sctcm_dec_meco.toml``. The change
+       request asks for both revisions in the RTL under a define, not in
+       copies, so the change stays in ``rtl/``. Revision A's synthesized
+       netlist is unchanged by it, so make still rebuilds the frozen
+       databases.
+     - ``make signoff`` of pass 38, RTL freeze record
+   * - P6
+     - A patch net over the antenna ratio stops the metal ECO, and metal
+       alone cannot add a diode. The patch's new nets run 365 and 433 um on
+       drivers of size 1.
+     - minor
+     - Two unconnected ``sg13g2_antennanp`` in each cluster.
+     - metal ECO stage of pass 38 (antenna nets)
+   * - P7
+     - A cluster was a row 77 um long, so the two writer clusters, planned
+       40 um apart, interleaved, and tile clusters overlapped the packer's and
+       the AHB registers' clusters.
+     - minor
+     - Rows of about 24 um, and at least 100 um between clusters.
+     - ``spares.rpt`` of pass 38
+   * - P8
+     - The metal ECO took a spare as free when its inputs were tied, and the
+       spare listing also counted an output with a load as use, so a spare
+       used as a constant could be taken again.
+     - minor
+     - One rule in both scripts.
+     - spare listings of pass 38
+   * - P9
+     - The plan cited a revisions section that the specification did not
+       have, and the specification gave only revision A's ID and count.
+     - minor
+     - The specification states both revisions.
+     - ``make test-docs``, bench runs ``registers`` and ``sof`` on both
+       revisions

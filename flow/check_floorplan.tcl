@@ -167,12 +167,18 @@ if {$sides_ok} {
   pass "every pin on its side, on Metal1 to Metal5"
 }
 
-# Check that every flop is a scan flop on a chain from scan_in to scan_out.
+# Check that every flop is a scan flop on a chain from scan_in to scan_out. Spare flops are
+# on no chain until a metal fix uses them (plan, Spare cells).
 set before $failures
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [$master getName] eq $clock_gate_cell} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   if {![string match sg13g2_sdf* [$master getName]]} {
     fail "[$inst getName] ([$master getName]) is not a scan flop"
     continue
@@ -247,7 +253,7 @@ set loose [expr {[llength $flops] - [dict size $chained]}]
 if {$loose > 0} {
   fail "$loose scan flops are on no chain"
 } elseif {$failures == $before} {
-  pass "[llength $flops] flops, every one a scan flop on one of $chains chains"
+  pass "[llength $flops] flops, every one a scan flop on one of $chains chains, and $spare_flops spare flops"
 }
 
 if {$failures > 0} {

@@ -23,6 +23,9 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
 }
 
+# add the spare cell clusters
+source $flow_dir/spares.tcl
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -match_cell_footprint
@@ -40,6 +43,7 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cel
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_spare_places
 global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -153,3 +153,19 @@ set routed_cap_margin 20
 set route_fanout_limit 500
 set layer_adjustment {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
+
+# spare cells, placed after global placement (plan, Spare cells)
+set spare_cluster_cells {
+  sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nand3_1 1 sg13g2_nor3_1 1
+  sg13g2_nand4_1 1 sg13g2_nor4_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_xor2_1 1
+  sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1
+  sg13g2_sdfrbp_1 1 sg13g2_antennanp 2
+}
+set spare_grid {5 3}
+set spare_unit_clusters {u_writer 2 u_seq 2 u_packer 2 u_ahb_regs 2}
+set spare_cluster_width 24.0
+set spare_cluster_rows 5
+set spare_margin 15.0
+set spare_spacing 100.0
+set spare_edge 60.0
+set spare_channel 120.0
