@@ -17,6 +17,7 @@ of hresetn, hreadyout and hresp on every hclk cycle. Any unknown bit fails.
 Symbols are offered from the first cycle and registers read from the first
 hclk cycle, while symbol data, write data and scan_in stay unknown.
 
+RESET_DEFINES names macros to define, such as SCTCM_REV_B for revision B.
 Without NETLIST.v the RTL in rtl/ is simulated, else the gate-level netlist
 with checks/flop_models.v for its flip-flops. Other cells and the SRAMs use
 the kit's Verilog models. Work files go to build/checks/reset_xprop/.
@@ -58,8 +59,12 @@ source "$root/checks/kit_models.sh"
 # Pick the design sources and cell models
 # RTL instantiates only the clock gate, whose kit model is used as it is. A
 # netlist gets the delayed flip-flops in place of the kit's.
+defines=()
+for name in ${RESET_DEFINES:-}; do
+  defines+=("-D$name")
+done
 if [ -z "$netlist" ]; then
-  label=rtl
+  label=rtl${RESET_DEFINES:+_$(echo $RESET_DEFINES | tr ' ' _)}
   sources=("$root"/rtl/*.sv)
   [ -f "${sources[0]}" ] || fail "no RTL in $root/rtl"
   cells=$cell_models/sg13g2_stdcell.v
@@ -76,7 +81,7 @@ echo "$check: simulating $label"
 image=$work/$label.vvp
 log=$work/$label.compile.log
 rm -f "$image"
-iverilog -g2012 -DFUNCTIONAL -o "$image" -s reset_xprop_tb \
+iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -o "$image" -s reset_xprop_tb \
   "$root/checks/reset_xprop_tb.sv" "${sources[@]}" "${sram_files[@]}" \
   -l "$cells" -l $cell_models/sg13g2_udp.v >"$log" 2>&1
 status=$?

@@ -5,40 +5,44 @@ check=signoff_summary
 
 usage() {
   cat <<'TEXT'
-usage: checks/signoff_summary.sh RESULTS PENDING SIGNOFF_LOG...
+usage: checks/signoff_summary.sh RESULTS EXPECTED PENDING SIGNOFF_LOG...
 
 Prints one table of the sign-off verdicts and the project's checks, and sets
 the exit status of make signoff.
 
 RESULTS holds one line per project check: name, what it ran on, exit status
 and log, separated by tabs. A line whose name is run_all stands for the
-checks that checks/run_all.sh lists as PASS or FAIL in its log. Each
+checks that checks/run_all.sh lists as PASS or FAIL in its log. EXPECTED
+holds one line per check that must have a row: name and what it ran on. Each
 SIGNOFF_LOG is the output of one signoff run.
 
 A failed check whose name is a key of PENDING (a row whose key has no colon)
 is printed as FAILED and listed, as the sign-off command treats a listed
 item, where the check ran and judged: exit status 1 and its "NAME: failed ("
 verdict in its log. The summary then ends OPEN, with exit 0. It ends FAIL, with exit 1, on
-any other failure: a check that failed, a log without a verdict, a verdict
-other than SIGNOFF PASS or SIGNOFF OPEN, or a missing or unreadable input.
+any other failure: a check that failed, an expected check without a row, a log
+without a verdict, a verdict other than SIGNOFF PASS or SIGNOFF OPEN, or a
+missing or unreadable input.
 
 Seen to fail:
   on a results file with an unlisted failed check (clock_tree_func_slow),
   on a sign-off log cut before its verdict, on a missing run_all log, and on a
-  listed loop_box row whose log holds no verdict.
+  listed loop_box row whose log holds no verdict, and on an expected mask_diff
+  check without a row.
 TEXT
 }
 
 case "${1:-}" in -h|--help) usage; exit 0 ;; esac
-if [ $# -lt 3 ]; then
+if [ $# -lt 4 ]; then
   usage
   echo "$check: FAIL"
   exit 1
 fi
 
 results_file=$1
-pending_file=$2
-shift 2
+expected_file=$2
+pending_file=$3
+shift 3
 
 rows=()
 listed=()
@@ -120,6 +124,20 @@ while IFS=$'\t' read -r name what status log; do
     failed "$name" "$what" "exit $status, see $log" "$status" "$log"
   fi
 done < "$results_file"
+
+# Expected checks without a row
+if [ ! -r "$expected_file" ]; then
+  echo "$check: cannot read $expected_file"
+  echo "$check: FAIL"
+  exit 1
+fi
+while IFS=$'\t' read -r name what; do
+  [ -n "$name" ] || continue
+  if ! awk -F '\t' -v name="$name" -v what="$what" '$1 == name && $2 == what { found = 1 } END { exit !found }' "$results_file"; then
+    row "FAIL" "$name" "$what (no row)"
+    failures+=("$name on $what without a row")
+  fi
+done < "$expected_file"
 
 echo "signoff summary"
 printf '  %s\n' "${rows[@]}"

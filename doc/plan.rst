@@ -578,29 +578,31 @@ step and the marginalization tail.
      - 32
      - 32
    * - Read latency into the first recursion step
-     - 4
-     - 6
+     - 5
+     - 5
    * - Marginalization tail, window-bank read to landed extrinsic write
        (write steering included)
      - 8
      - 8
    * - Half-iteration
-     - 556
-     - 558
+     - 557
+     - 557
 
-The inner read latency covers the address, the SRAM, the capture flip-flop
-and the branch metric. The outer one adds the QPP generator and the
-registered steering of the address and of the data.
+The read latency covers the registered address, the SRAM, the capture
+flip-flop, the registered steering of the data and the branch metric. Both
+codes read through the same path, and the QPP generator forms the outer
+address in the same cycle as the inner one, so the sequencer runs one period
+for both.
 
-Eight iterations cost ``8 x 556 + 8 x 558 = 8,912`` cycles. Frame start and
+Eight iterations cost ``16 x 557 = 8,912`` cycles. Frame start and
 the hand-over between frame sets add about 40 cycles (estimate), for a frame
 period of about 8,952 cycles against the limit of 9,600. This leaves about
 650 cycles (6.8%). At 8.5 ns the period is about 76.1 us, or 13.5 Msymbol/s
 against the required 12.5 Msymbol/s.
 
 With one worker the forward pass covers 32 windows, so a half-iteration costs
-1,068 (inner) and 1,070 (outer) cycles. The frame period is then about
-``8 x 1,068 + 8 x 1,070 + 40 = 17,144`` cycles against a limit of 19,200.
+1,069 cycles. The frame period is then about ``16 x 1,069 + 40 = 17,144``
+cycles against a limit of 19,200.
 
 Reception and output overlap decoding. A frame fills its set in 1,024 cycles
 and leaves in 64 beats, both well inside one decode period, so the decoder
@@ -913,7 +915,7 @@ region therefore has an ungated tap beside its gated one. The window banks
 belong to one worker each and sit below its gate.
 
 A gate is open only while its unit works. A worker's gate opens for the
-whole decode of a frame, ``556 + 558 = 1,114`` cycles an iteration, and the
+whole decode of a frame, ``2 x 557 = 1,114`` cycles an iteration, and the
 writer's while a symbol is offered or the last one is being written. While
 the decoder is idle no gated clock has an edge.
 
@@ -994,6 +996,166 @@ the ``dec_clk`` flip-flops. A chain may mix gated and ungated branches of one cl
 since every gate is open in shift. Scan ports are declared in the RTL, with
 ``scan_out`` tied low until stitching. The project's scan script shifts a
 pattern through every chain of the stitched netlist.
+
+Spare cells
+===========
+
+The base carries spare cells, so that a change of function found after
+tapeout can be made in metal and vias alone, on the masks above the cells.
+Revision B is the first such change (see Metal-only ECO below).
+
+Cell mix
+--------
+
+A metal fix of this block's control logic (a decode of a counter, a term
+added to an enable, a qualified event, a constant changed in the read
+multiplexer) needs wide decodes, simple gates, a multiplexer and now and
+then a register. Each cluster holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - two-input terms
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - three-input terms, register index decodes
+   * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - 1 each
+     - counter decodes
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - a term added to or taken from an existing net
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - a bit inverted under a condition, compares
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a source selected
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - and-or terms
+   * - ``sg13g2_buf_2``
+     - 1
+     - a long or loaded patch net
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a register, with Q and Q_N
+   * - ``sg13g2_antennanp``
+     - 2
+     - a diode for a patch net over the antenna ratio, since a metal fix
+       cannot add one
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 6 and 1
+     - the cluster's own ties
+
+Inputs are tied low through the cluster's ``sg13g2_tielo`` cells, at most
+eight loads each as for every tie in the block, and the flip-flop's
+``RESET_B`` is tied high. The diodes are left unconnected. The flip-flop's clock is on ungated ``dec_clk``.
+A dont-touch flip-flop stops the tree builder (ODB-0370), so the flip-flops
+are left free and are clocked from the start: the tree balances them with
+the other sinks, and a fix that uses one changes no clock net. The cost is
+one clock pin per cluster. The gates and ties are dont-touch from placement
+to fill, so that no repair removes or resizes them. A spare flip-flop is on
+no scan chain, and a fix that uses one leaves that register out of scan
+unless the fix also stitches it. The floorplan check and the scan shift
+check leave out cells named ``spare_*``.
+
+Clusters
+--------
+
+The clusters are placed after global placement, ahead of the placement
+repair, each as rows of about 24 um from its place, and the legalizer
+settles them. Two clusters, 100 um apart, go to the free place nearest to
+the centroid of the registers of each of the input writer, the sequencer,
+the output packer and the AHB registers, where control fixes are most
+likely. Then one cluster goes to the free place nearest to the centre of
+each tile of a 5 x 3 grid over the core. No two clusters are closer than
+100 um.
+
+A place is free when the cluster's box, with 15 um all round for the
+legalizer, lies inside the core less 60 um at each edge (the pin strips and
+their port buffers), touches no macro halo and no placement blockage, and is
+not in a channel. A channel is a gap of less than 120 um between a keep-out
+above and one below. This takes in the symbol, alpha and crossbar channels
+(40 to 80 um between halos) and leaves the worker bands between the symbol
+clusters and the window banks (about 163 um) to the spares. After
+legalization the placement stage checks every spare cell against the same
+rule and stops if one is misplaced. The settings are in
+``flow/settings.tcl`` (``spare_*``) and the script is ``flow/spares.tcl``.
+
+Cell names give the cluster and its planned place in microns, for example
+``spare_writer_x439y875_nand4_1_0``. The regions are ``grid``, ``writer``,
+``seq``, ``packer`` and ``ahb``. The placement stage writes
+``spares.rpt`` with each cluster, and ``checks/spare_list.tcl`` lists every
+spare cell of a final database with its place and whether it is used.
+
+.. list-table:: Spare cells of pass 38 (trial)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - clusters
+     - 23 (15 grid, 8 beside units)
+   * - cells
+     - 644 (414 logic, 23 flip-flops, 46 diodes, 161 ties)
+   * - area
+     - 6,969 um2, 0.8% of the cell area
+   * - share of the placed instances
+     - 1.3% of 50,884
+
+Metal-only ECO
+==============
+
+Revision B (interface, Revisions) is made by a metal-only ECO on the
+timing ECO's final database of the same run, at 8.5 ns. No cell is added,
+removed, moved or resized, and logic that the change leaves dead stays in
+place.
+
+The patch is derived from the RTL difference, which is two expressions:
+the first term of ``sof_error`` in the input writer and the ID value in the
+AHB read multiplexer. Each is written as a correction on the existing
+netlist, at a register input or an output port buffer, so that the rest of
+the netlist is not touched.
+
+* SOF_ERRORS: the event register ``ev_sof_error_reg`` takes its old input
+  AND NOT (``sym_sof`` AND ``count_q == 1``). A repeated ``sym_sof`` is the
+  only case in which ``count_q`` is 1 on an accepted ``sym_sof``, since a
+  frame start loads 1 and the count only returns to 1 through another frame
+  start. Six spare gates: two NOR4, an inverter, a NOR2, a NAND4 and an
+  AND2.
+* ID: the ``hrdata[0]`` output buffer takes its old input OR (``read_q`` AND
+  ``index_q == 0``), because ID is the only register at index 0 and bit 0
+  of its revision A value is 0. Three spare gates: a NOR3, an AND2 and an
+  OR2.
+
+``flow/meco.tcl`` finds the registers, the buffered ``sym_sof`` and the
+port buffer by name, takes for each gate the free spare of its kind nearest
+to the cells that drive its inputs (and to the sink, for the last gate),
+moves the spare's inputs from its tie nets to the patch's nets, and moves
+the sink to the patch's output. It then clears the wires of every net whose
+pins changed, routes them globally on the stored guides and in detail, and
+fails on any router marker or antenna violation, since a diode would be a
+new cell, on any signal net left without wires, or on negative slack. The
+router cannot read back the wires of the 14 clock trunk nets, which carry a
+non-default rule (it stopped with DRT-0206 on two of them), so these are
+routed again with the changed nets. The detailed router may also move wires
+of neighbouring nets, which changes metal only.
+
+Sign-off proves the result equal to revision B's synthesized netlist and
+RTL (``equiv`` and ``rtl``), and its ``[frozen]`` table holds the cells,
+their places, fill, pins, outline, clock tree, TopMetal1 and TopVia1 of the
+timing ECO's database. ``checks/mask_diff.py`` compares the two GDS files
+layer by layer, and lists the layers that differ and their changed polygon
+counts; only metal and via layers may appear.
 
 Power
 =====

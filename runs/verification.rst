@@ -300,6 +300,41 @@ invariants proved every invariant, and ``dprove`` left the port miter
 undecided after 553 s. 19 with its 113 invariants was undecided at the
 28-minute limit, with 69 invariants of the reversal-buffer stages unproved.
 
+Revision B
+----------
+
+The design's bench checks the rules of the revision that it is built for:
+with ``SCTCM_REV_B`` defined it expects ``ID`` 0x5C7D_0101 and leaves a
+repeated ``sym_sof`` out of ``SOF_ERRORS``. The ``sof`` run gained runs of
+two and three consecutive ``sym_sof`` from idle, a run of three with gaps in
+``sym_valid``, a run that starts as an early ``sym_sof`` 300 symbols into a
+frame, one that starts on a frame's 1,024th symbol, and a decoder reset
+between two ``sym_sof``. After each case ``SOF_ERRORS`` is read on its own
+and the frames that follow are checked bit-exact. In revision B,
+``reset_count`` sends a plain symbol ahead of its single counted error, and
+its stream of errors on every edge alternates ``sym_sof`` with plain symbols,
+since a repeat no longer counts there.
+
+``tb/run_revisions.sh`` (``make test-revisions``) builds the bench of each
+revision on the RTL of each and runs ``registers`` and ``sof``. It passes
+only when both runs pass on matching revisions and each fails on the other
+revision's RTL with the bench's own message::
+
+    run_revisions: bench A on RTL B, registers: fails as it must: BENCH FAIL registers: ID reads 5c7d0101 at 0x000 (size 2), expected 5c7d0100 in revision A
+    run_revisions: bench A on RTL B, sof: fails as it must: BENCH FAIL sof: repeated sof, run of 2: SOF_ERRORS reads 2, expected 3
+    run_revisions: bench B on RTL A, registers: fails as it must: BENCH FAIL registers: ID reads 5c7d0100 at 0x000 (size 2), expected 5c7d0101 in revision B
+    run_revisions: bench B on RTL A, sof: fails as it must: BENCH FAIL sof: repeated sof, run of 2: SOF_ERRORS reads 3, expected 2
+
+On the RTL from before the change it fails, since revision A's bench then
+passes on "revision B".
+
+``signoff run signoff/sctcm_dec_meco.toml --only
+lock,design,bench,coverage,mutants`` runs the same checks on revision B
+(``make test-signoff-revb``). On the working tree of the change
+(``build/so_meco_fn``): bench 16 of 16 items, 8,913 cycles a frame, line and
+branch coverage 99.38% and 98.60%, mutants 29 of 30 and 18 of 20, with 19,
+96 and 105 surviving as in revision A.
+
 Design bugs found by the bench
 ------------------------------
 
@@ -313,8 +348,9 @@ Findings
 
 The new checks pass on the frozen RTL, so they show no design fault. Writing
 the schedule check showed one difference between the plan and the RTL: the
-plan's throughput table gives 556 cycles for an inner and 558 for an outer
+plan's throughput table gave 556 cycles for an inner and 558 for an outer
 half-iteration, and the sequencer runs 557 for both. Each iteration takes
 1,114 cycles either way, which is what the watch bench checks against the
 worker clock edges, and the workload run measures the frame period itself.
+The plan's table now gives 557 for both.
 

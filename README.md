@@ -109,13 +109,16 @@ The test command is:
     make test
 
 It runs the model's self-check, the document build, the sign-off function
-checks (`signoff run signoff/sctcm_dec.toml --only lock,design,bench,coverage,mutants`),
+checks of both revisions (`signoff run signoff/sctcm_dec.toml --only lock,design,bench,coverage,mutants`,
+and the same on `signoff/sctcm_dec_meco.toml` for revision B),
 the one-worker simulation, the internal-state bench on the RTL and on three
-mutants (`tb/run_inside.sh`), the four-state reset simulation, the flow through
-global placement with its constraint and floorplan checks, and the early
-sign-off run on the placed database. The flow and the three simulation steps
-run beside the sign-off checks, each into its own log under `build/test/`,
-which is printed when the step ends. It ends with a line of passed and failed
+mutants (`tb/run_inside.sh`), the bench of each revision on the RTL of each
+(`tb/run_revisions.sh`, which must fail across revisions), the four-state reset
+simulation, the flow through global placement with its constraint and
+floorplan checks, and the early sign-off run on the placed database. The flow,
+the simulation steps and revision B's function checks run beside the sign-off
+checks, each into its own log under `build/test/`, which is printed when the
+step ends. It ends with a line of passed and failed
 steps and took 6.2 minutes on a clean checkout of this machine's 15 cores.
 
 Flow stages are make targets, each writing a database under `build/flow/`:
@@ -135,17 +138,26 @@ reruns only when the content of its inputs changes. OpenROAD runs on 8
 threads, and on 7 from global placement to global route. At these counts two
 runs of the same commit give the same databases at every stage, the ECO
 included (`runs/repeatability.rst`).
-`make signoff` builds both revisions to GDS and views, runs the sign-off
-command on `signoff/sctcm_dec.toml` and `signoff/sctcm_dec_eco.toml` side by
-side (logs in `build/signoff/`), the floorplan
-check on both databases, the recursion loop boxes (`checks/loop_box.tcl`) on
+Revision B is built by `make meco`, which
+synthesizes revision B (`build/revb/`), patches it onto spare cells of the
+timing ECO's final database with `flow/meco.tcl` (`build/meco/`, patch table
+`meco.rpt`), streams its GDS and lists the masks that differ from the timing
+ECO (`checks/mask_diff.py`, `masks.rpt`). `make meco-views` writes its views,
+and `make spares` lists every spare cell of each revision's final database
+(`checks/spare_list.tcl`).
+`make signoff` builds the three revisions to GDS and views, runs the sign-off
+command on `signoff/sctcm_dec.toml`, `signoff/sctcm_dec_eco.toml` and
+`signoff/sctcm_dec_meco.toml`, each as soon as its revision is built (run it
+as `make -j3 signoff`; logs in `build/signoff/`), the floorplan
+check on the three databases, the mask list and the spare listings, the recursion loop boxes (`checks/loop_box.tcl`) on
 the placed, globally routed and final databases, and `checks/run_all.sh` on
 each revision, the project's own checks of what the command does not measure
 (reset simulation in four states, scan shift through every chain, clock
 insertion and skew over the flip-flop and SRAM clock pins). `make views` also reads each view back with
 `checks/views_readback.tcl`. The block is flat, so
 no timing script across levels is needed. `make signoff` ends with one table
-of both verdicts and every project check (`checks/signoff_summary.sh`). A
+of the three verdicts and every project check (`checks/signoff_summary.sh`),
+and fails where a check that it expects has no row. A
 check that fails and has a row in `signoff/pending` is printed as FAILED and
 listed, as the sign-off command treats a listed item, and make still
 succeeds. Any other failure, a missing log or a check that could not run
