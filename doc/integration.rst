@@ -2,20 +2,25 @@
 SCTCM decoder integration
 =========================
 
-``sctcm_dec`` is delivered as a hard block for the modem chip, in two
+``sctcm_dec`` is delivered as a hard block for the modem chip, in three
 revisions with the same footprint, pins, grid and clock tree. The base
 revision is timed at 8.8 ns. The ECO revision is timed at 8.5 ns for the
 higher symbol-rate mode, and it differs from the base only in the resized,
-added or moved cells of the timing ECO. Use the views of the revision that
-the chip is built with, and do not mix them.
+added or moved cells of the timing ECO. Revision B is a metal-only change of
+the ECO revision, timed at 8.5 ns: ``ID`` reads 0x5C7D_0101 and a repeated
+``sym_sof`` no longer counts as a framing error (interface, Revisions). It
+has the ECO revision's cells in the same places, so its base-layer masks are
+the ECO revision's. Use the views of the revision that the chip is built
+with, and do not mix them.
 
 Views
 =====
 
 ``make views`` builds the views of the base revision in ``build/views``, and
 it rebuilds whatever stage of the flow is out of date. ``make eco-views``
-builds the same set for the ECO revision in ``build/eco_views``. Every file name begins with
-``sctcm_dec``.
+builds the same set for the ECO revision in ``build/eco_views``, and ``make
+meco-views`` for revision B in ``build/meco_views``. Every file name begins
+with ``sctcm_dec``.
 
 .. list-table::
    :header-rows: 1

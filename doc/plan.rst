@@ -1155,7 +1155,17 @@ RTL (``equiv`` and ``rtl``), and its ``[frozen]`` table holds the cells,
 their places, fill, pins, outline, clock tree, TopMetal1 and TopVia1 of the
 timing ECO's database. ``checks/mask_diff.py`` compares the two GDS files
 layer by layer, and lists the layers that differ and their changed polygon
-counts; only metal and via layers may appear.
+counts. Only metal and via layers may appear.
+
+A spare's inputs leave their tie nets and join the patch's nets through
+Metal1 pins, so the patch itself changes Metal1 to Metal3 and their vias at
+the least, and the router's choice of layers for the longer patch nets and
+the rerouted trunk adds the upper routing layers. To hold more masks you
+would have to keep every net that the patch does not need as fixed wiring
+(the block written as DEF, with those nets as special wires), route the
+trunk only if the router can read its wires back, and keep the patch nets
+short enough to stay on Metal2 and Metal3, with spares placed closer to the
+logic that they join.
 
 Power
 =====

@@ -1,0 +1,90 @@
+Spare cells and the metal-only ECO
+==================================
+
+Revision B (interface, Revisions) is made by a metal-only ECO on spare cells
+that the base now carries (plan, Spare cells and Metal-only ECO). This record
+covers the development of the ECO stage on a scratch database and the first
+full run with spares, pass 38.
+
+Scratch database
+----------------
+
+The stage was written before any routed database with spares existed. For
+that, pass 37's ECO database (release 1.4) got the spare clusters dropped into
+its filler rows, with every other cell locked, and the tie nets routed. This
+database was made by a scratch script outside the repository and only served
+to try the stage. Its spare flip-flops were tied off rather than clocked, and
+its first version had no diodes.
+
+The first run of ``flow/meco.tcl`` on it stopped in the detailed route::
+
+    Error: clock_worker_0_drive_net 6 pin not visited #guides = 30
+    Error: clock_trunk_2_net 1 pin not visited #guides = 12
+    [ERROR DRT-0206] checkConnectivity error.
+
+Both nets belong to the clock trunk, the 14 nets with the ``clock_trunk``
+non-default rule. The router cannot read back their stored wires, as it could
+not read back other nets in the timing ECO's rounds (DRT-1010 and DRT-0206,
+``repair_round.tcl``). The stage now clears and routes the 14 trunk nets
+with the patch. Their cells and sinks are unchanged, so the clock tree stays
+frozen.
+
+The second run routed clean but left one antenna net::
+
+    Net: meco_sof_keep
+      Pin:   spare_grid_x657y1032_and2_1_0/B (sg13g2_and2_1)
+    Layer: Metal3
+      Cumulative area ratio:  234.82
+      Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+The net runs about 500 um from the writer's clusters to the AND gate near the
+event register, into an input of a size-1 gate. A metal fix cannot add a
+diode, so each cluster now holds two unconnected ``sg13g2_antennanp``, and the
+stage joins the nearest free one beside the failing gate and routes the net
+again, for up to two rounds. With two diodes put into the scratch database the
+third run ended clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Scratch run 3
+   * - spares used
+     - 9 gates and 1 diode
+   * - nets with new pins
+     - 32, and the 14 trunk nets
+   * - router markers, antenna nets, nets without wires
+     - 0, 0, 0
+   * - setup at 8.5 ns, slow
+     - +0.277 ns (the start database: +0.263 ns)
+   * - hold, slow and fast
+     - +0.145 and +0.040 ns
+
+The patch took these spares (``meco.rpt``)::
+
+    sof    high    nor4_1   spare_writer_x439y875_nor4_1_0    count_q[9] count_q[8] count_q[7] count_q[6]
+    sof    middle  nor4_1   spare_writer_x479y875_nor4_1_0    count_q[5] count_q[4] count_q[3] count_q[2]
+    sof    low     inv_1    spare_writer_x479y875_inv_1_1     count_q[0]
+    sof    one     nor2_1   spare_writer_x479y875_nor2_1_0    count_q[1] low
+    sof    keep    nand4_1  spare_writer_x439y875_nand4_1_0   high middle one sym_sof
+    sof    event   and2_1   spare_grid_x657y1032_and2_1_0     old keep
+    id     index   nor3_1   spare_ahb_x1446y1219_nor3_1_0     index_q[2] index_q[1] index_q[0]
+    id     select  and2_1   spare_ahb_x1446y1219_and2_1_0     index read_q
+    id     data    or2_1    spare_ahb_x1446y1219_or2_1_0      old select
+
+The sign-off command was run on the result with
+``signoff/sctcm_dec_meco.toml`` pointed at the scratch files and ``--only
+equiv,rtl,structure,crossings,frozen``. ``equiv`` passed against revision B's
+synthesized netlist, ``rtl`` against revision B's RTL (with 20 of 26,567
+compare points on random cycles, as on the base), and ``structure`` and
+``crossings`` passed. Revision B's synthesis keeps two flip-flops with a
+constant input that revision A's drops (``runs/rtl-freeze.rst``), and
+``equiv`` accepts that. The netlist reader stopped first on::
+
+    ERROR: Cannot add cell `\spare_ahb_x1446y1219_tiehigh_0' because a signal with the same name was already created
+
+since each tie net had its tie cell's name. Tie nets now end in ``_net``.
+With the names mended in copies of both databases, ``frozen`` passed with no
+change to ports, pins, pin order, outline, base layers, clock tree, TopMetal1
+and TopVia1, and counted 56 rerouted nets: the 32 with new pins, the 14
+trunk nets and 10 neighbours that the router moved.
