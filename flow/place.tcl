@@ -39,6 +39,15 @@ report_corner_slack $out/place_before_repair.rpt
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -match_cell_footprint
 
+# Delay dec_rst_n into the reset synchronizer's own flops. In shift mode scan_mode bypasses the
+# synchronizer, dec_rst_n is a dec_clk input, and these two flops, nearest the port, have the
+# shortest removal paths. The flow times func mode, where dec_rst_n is asynchronous, and never
+# sees those checks: pass 37 met them by 0.025 ns at the fast corner and pass 38 missed by
+# 0.017 ns.
+set reset_delay_cell sg13g2_dlygate4sd1_1
+insert_buffer -buffer_cell $reset_delay_cell -buffer_name reset_sync_delay -net_name reset_sync_delayed \
+  -load_pins [get_pins {u_rst_sync.reset_q1_reg/RESET_B u_rst_sync.reset_q2_reg/RESET_B}]
+
 # legalize and check
 detailed_placement
 optimize_mirroring
