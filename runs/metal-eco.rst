@@ -88,3 +88,52 @@ With the names mended in copies of both databases, ``frozen`` passed with no
 change to ports, pins, pin order, outline, base layers, clock tree, TopMetal1
 and TopVia1, and counted 56 rerouted nets: the 32 with new pins, the 14
 trunk nets and 10 neighbours that the router moved.
+
+Pass 38a: spares in the base
+----------------------------
+
+Pass 38a took the committed flow with spares (``14b920b`` to ``05f9fe2``) from
+placement to the routed base and into the ECO. Against pass 37 the spares
+cost little up to the routed base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pass 37
+     - Pass 38a
+   * - placed instances
+     - 50,240
+     - 50,884 (644 spares)
+   * - design area after placement
+     - 1,799,900 um2 (58%)
+     - 1,806,871 um2 (59%)
+   * - setup after placement repair
+     - +0.660 ns
+     - +0.660 ns
+   * - clock sinks after the tree, slow
+     - 2.264 to 2.514 ns
+     - 2.314 to 2.534 ns
+   * - global route overflow, wire length
+     - 0, 4,552,732 um
+     - 0, 4,541,306 um
+   * - routed base before and after the repair round
+     - -0.710, then +0.155 ns
+     - -0.392, then +0.031 ns
+
+The base's sign-off run then failed one item, a removal check in shift mode::
+
+    FAIL  slack        41 of 42 items passed
+          fail removal/shift/fast_1p32V_m40C: -0.016864 ns (at least 0), dec_rst_n to u_rst_sync.reset_q2_reg/RESET_B; 2 of 352 endpoints miss
+
+In shift mode ``scan_mode`` bypasses the reset synchronizer, so
+``dec_rst_n`` is a ``dec_clk`` input with removal checks at every flop that
+it clears. Its input delay counts from the mean clock arrival at the port
+registers (0.960 ns at the fast corner), while the synchronizer's flops are
+clocked at 1.156 ns from a later tap, and the reset reaches them through two
+buffers in 0.161 ns. The flow times func mode, in which ``dec_rst_n`` is
+asynchronous and has no hold check, so nothing repairs this path. Pass 37 met
+it by 0.025 ns, which was its worst hold figure. The placement stage now puts
+an ``sg13g2_dlygate4sd1_1`` between the port buffer and the synchronizer's
+two ``RESET_B`` pins (``cd56249``), and pass 38 was started again from
+placement.
