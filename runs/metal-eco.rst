@@ -137,3 +137,84 @@ it by 0.025 ns, which was its worst hold figure. The placement stage now puts
 an ``sg13g2_dlygate4sd1_1`` between the port buffer and the synchronizer's
 two ``RESET_B`` pins (``cd56249``), and pass 38 was started again from
 placement.
+
+Pass 38: the three revisions
+----------------------------
+
+Pass 38 is the trial of ``cd56249`` from placement on, in a checkout that
+had taken synthesis to global placement with the same scripts (the spare
+settings of ``14b920b``). Its synthesis was made again once the checkout held
+the RTL with revision B, and gave the same netlist, so no later stage was
+redone. It is a trial and not a release run: it was started in a checkout
+that was moved to the later commits while it ran, and its sign-off runs were
+started by hand with ``--record``, which wrote the rows of all three
+configurations in ``runs/signoff.csv``.
+
+The routed base missed 8.8 ns by 0.057 ns on one endpoint after its first
+repair round, the second round's incremental route stopped on RSZ-0074 (a pin
+that the global route puts in the next gcell), and the round run again on a
+fresh global route ended at +0.344 ns. The timing ECO then started at
++0.044 ns at 8.5 ns and took one round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pass 37 (release 1.4)
+     - Pass 38
+   * - placed instances, design area
+     - 50,240, 1,799,900 um2
+     - 50,885, 1,806,886 um2 (644 spares and the reset delay cell)
+   * - clock sinks after the tree, slow
+     - 2.264 to 2.514 ns
+     - 2.314 to 2.534 ns
+   * - global route
+     - overflow 0, 4,552,732 um
+     - overflow 0, 4,541,774 um
+   * - routed base, before repair, after each round (8.8 ns)
+     - -0.710, +0.155 ns
+     - -0.581, -0.057, +0.344 ns
+   * - ECO rounds (8.5 ns)
+     - -0.145, -0.034, +0.312 ns, 153 cells (0.29%)
+     - +0.044, +0.338 ns, 49 cells (0.09%)
+   * - base sign-off: setup, hold
+     - +0.155, +0.025 ns
+     - +0.344, +0.025 ns
+   * - base sign-off: cell area, power, wire length
+     - 911,277 um2, 110.8 mW, 3,538,650 um
+     - 918,125 um2 (+0.75%), 110.5 mW, 3,529,915 um
+   * - base sign-off: worst IR drop, clock skew
+     - 0.60%, 0.469 ns
+     - 0.57%, 0.336 ns
+
+The metal ECO took 6 minutes on the timing ECO's final database. It used nine
+spares, needed no diode, and routed the 32 nets with new pins and the 14 trunk
+nets with no router marker, antenna net or open net::
+
+    sof    high    nor4_1   spare_writer_x409y895_nor4_1_0    count_q[9] count_q[8] count_q[7] count_q[6]
+    sof    middle  nor4_1   spare_writer_x509y895_nor4_1_0    count_q[5] count_q[4] count_q[3] count_q[2]
+    sof    low     inv_1    spare_writer_x509y895_inv_1_0     count_q[0]
+    sof    one     nor2_1   spare_writer_x509y895_nor2_1_0    count_q[1] low
+    sof    keep    nand4_1  spare_writer_x409y895_nand4_1_0   high middle one sym_sof
+    sof    event   and2_1   spare_grid_x657y992_and2_1_0      old keep
+    id     index   nor3_1   spare_ahb_x1415y1219_nor3_1_0     index_q[2] index_q[1] index_q[0]
+    id     select  and2_1   spare_ahb_x1415y1219_and2_1_0     index read_q
+    id     data    or2_1    spare_ahb_x1415y1219_or2_1_0      old select
+    timing at 8.5 ns: setup 0.338 ns, hold 0.107 ns slow and 0.048 ns fast
+
+The mask list against the timing ECO's GDS (``checks/mask_diff.py``)::
+
+    Metal1 8/0        61
+    Metal2 10/0      187
+    Via1 19/0         61
+    Via2 29/0        238
+    Metal3 30/0      164
+    Via3 49/0         96
+    Metal4 50/0       58
+    Via4 66/0         27
+    Metal5 67/0       13
+    mask_diff: PASS, 9 masks change: Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+No base layer differs, and TopVia1 and TopMetal1 are unchanged. The spare
+listings read back 644 spare cells on each revision's final database, none
+used in the base and the timing ECO and nine in revision B.

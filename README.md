@@ -20,11 +20,25 @@ its window banks face, with the symbol channels kept to their pin strips
 pass 37 gave the same databases as pass 36 from the global route on
 (`runs/repeatability.rst`).
 
-**Both revisions sign off.** In the run itself the base gives SIGNOFF PASS at
-8.8 ns (setup +0.155 ns, hold met, DRC, LVS and antennas clean), and the ECO
-gives SIGNOFF PASS at 8.5 ns after two rounds (setup +0.263 ns, hold met),
-with 0.29% of cells touched and equivalent to the base. Both record checks
-pass against `runs/signoff.csv`.
+**Both revisions of release 1.4 sign off.** In the run itself the base gives
+SIGNOFF PASS at 8.8 ns (setup +0.155 ns, hold met, DRC, LVS and antennas
+clean), and the ECO gives SIGNOFF PASS at 8.5 ns after two rounds (setup
++0.263 ns, hold met), with 0.29% of cells touched and equivalent to the base.
+Both record checks pass against `runs/signoff.csv`.
+
+**Since release 1.4** the base carries 644 spare cells in 23 clusters (plan,
+Spare cells), and a third revision, B, is made from the timing ECO's routed
+database by a metal-only ECO on those spares: `ID` reads 0x5C7D_0101 and a
+repeated `sym_sof` no longer counts in `SOF_ERRORS` (`doc/interface.rst`,
+Revisions). The RTL holds both revisions under the define `SCTCM_REV_B`, and
+revision A's synthesized netlist is unchanged. Pass 38, a trial of the
+committed flow from placement (not a clean-checkout release run), built all
+three revisions: the base meets 8.8 ns at +0.344 ns, the timing ECO 8.5 ns at
++0.338 ns with 0.09% of cells touched, and revision B 8.5 ns at +0.338 ns on
+nine spare gates, with no cell added, moved or resized and only Metal1 to
+Metal5 and Via1 to Via4 changed (`runs/metal-eco.rst`). The clean-checkout
+run of this state, release 2.0, has not been made yet, so the table below
+still gives release 1.4.
 
 The bench gained a clock-gate and SRAM watch bench, which catches mutants 18
 and 99 of the draw in the mutant check, and an internal-state bench on the
@@ -35,13 +49,14 @@ proofs stay undecided.
 
 One target of the project is missed: the recursion loops are not compact. No
 loop keeps its cells within 200 by 200 um (`checks/loop_box.tcl`), although
-both revisions meet timing with them. The miss stands in `signoff/pending`,
+every revision meets timing with them. The miss stands in `signoff/pending`,
 and `make signoff` prints it as a listed failure.
 
 Releases 1.1 to 1.3 (`c29085e`, `bcdfc63` and `79ed856`, passes 34 to 36)
 are recorded in `runs/release-1.1.rst` to `runs/release-1.3.rst`.
 
-The RTL is frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`).
+The RTL is frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`), with one
+change since, revision B's, under its define.
 
 ## Targets and results
 
@@ -171,8 +186,9 @@ fails make.
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `checks/` | reset simulation, scan shift, clock-tree measurement, loop boxes and the sign-off summary |
-| `signoff/` | sign-off configuration and the locked limits |
+| `checks/` | reset simulation, scan shift, clock-tree measurement, loop boxes, spare listing, mask list and the sign-off summary |
+| `signoff/` | sign-off configurations of the three revisions and the locked limits |
+| `designs/` | revision B's design description for the sign-off command (revision A's is `design.json`) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and their records |
 
