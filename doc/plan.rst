@@ -1110,7 +1110,7 @@ spare cell of a final database with its place and whether it is used.
    * - area
      - 6,969 um2, 0.8% of the cell area
    * - share of the placed instances
-     - 1.3% of 50,884
+     - 1.3% of 50,885
 
 Metal-only ECO
 ==============

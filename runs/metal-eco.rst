@@ -218,3 +218,62 @@ The mask list against the timing ECO's GDS (``checks/mask_diff.py``)::
 No base layer differs, and TopVia1 and TopMetal1 are unchanged. The spare
 listings read back 644 spare cells on each revision's final database, none
 used in the base and the timing ECO and nine in revision B.
+
+.. figure:: img/final_pass38.png
+
+   Routed base of pass 38, with the spare clusters among the standard cells
+
+Sign-off of pass 38
+-------------------
+
+The three configurations were run with ``--record`` in the trial's checkout,
+which wrote their rows of ``runs/signoff.csv``, and ``make signoff`` then ran
+the project's checks and the summary on those logs (exit 0)::
+
+    PASS     signoff                  sctcm_dec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS     signoff                  sctcm_dec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS     signoff                  sctcm_dec_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS     mask_diff                build/meco/final.gds
+    PASS     spare_list               build/meco/final.odb
+    PASS     views_readback           build/meco_views
+    PASS     check_floorplan          build/meco/final.odb
+    FAILED   loop_box                 build/meco/final.odb (exit 1, see build/meco/final.loops.log; listed in signoff/pending)
+    signoff_summary: OPEN: listed loop_box
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Timing ECO
+     - Revision B
+   * - setup, hold (ns)
+     - +0.344, +0.025
+     - +0.338, +0.048
+     - +0.338, +0.048
+   * - power (mW), worst IR drop
+     - 110.5, 0.57%
+     - 114.4, 0.59%
+     - 114.4, 0.59%
+   * - clock skew at slow (``checks/clock_tree.tcl``)
+     - 0.322 ns
+     - 0.310 ns
+     - 0.310 ns
+   * - mutants, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+     - 29 of 30, 18 of 20
+   * - ``frozen`` (cells added, removed, resized, moved; nets rerouted)
+     - not applicable
+     - 37, 0, 5, 5; 24,028
+     - 0, 0, 0, 0; 51
+
+Revision B's ``equiv`` passed against ``build/revb/synth.v``, ``rtl``
+against revision B's RTL, and ``frozen`` held ports, pins, pin order,
+outline, base layers, the clock tree, TopMetal1 and TopVia1. Line and branch
+coverage were 99.38% and 98.60% in all three runs. The recursion loop boxes
+are those of passes 35 to 37 on every database (``signoff/pending``).
+
+Not done in this pass: the run is not a clean-checkout ``make signoff``, so
+it does not stand as release 2.0, and ``signoff run --release`` was not run
+on its databases.
