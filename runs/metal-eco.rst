@@ -274,6 +274,11 @@ outline, base layers, the clock tree, TopMetal1 and TopVia1. Line and branch
 coverage were 99.38% and 98.60% in all three runs. The recursion loop boxes
 are those of passes 35 to 37 on every database (``signoff/pending``).
 
+``signoff run --release`` on the three databases in the same checkout, with
+the rows just recorded, gave SIGNOFF PASS with 30, 31 and 31 checks passed,
+the record checks included. At a release the design's bench alone counts:
+28 of 30 and 16 of 20 mutants on the base and the timing ECO, 28 of 30 and
+17 of 20 on revision B, all above the bars.
+
 Not done in this pass: the run is not a clean-checkout ``make signoff``, so
-it does not stand as release 2.0, and ``signoff run --release`` was not run
-on its databases.
+it does not stand as release 2.0.
