@@ -17,10 +17,14 @@ set markers [router_markers $out/drt_violations.rpt]
 puts "drt: $markers markers"
 write_db $out/8_2_routed.odb
 
-# Repair timing on the extracted wires, in rounds while it gains, each round in a session of its
-# own that routes the block again. A round that leaves the worst setup slack no better is dropped.
+# Repair timing and the slew and capacitance limits on the extracted wires, in rounds while
+# they gain, each round in a session of its own that routes the block again. A round is kept
+# if it gains setup slack, or if it leaves fewer pins over their limits and no negative slack
+# that was not there before. Pass 39's second round met
+# timing, but its antenna repair hung three diodes on a long net behind a nor2_1 and left six
+# pins over the slew limit at the slow corner, which only a further round repairs.
 set database $out/8_2_routed.odb
-set best_setup ""
+set best ""
 for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
   # A round whose repair or route fails on the stored guides runs again on a fresh global
   # route of the block. A round that fails both ways is dropped, and the routed database stands.
@@ -35,28 +39,33 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
     puts "drt: repair round $round dropped"
     break
   }
-  set before [dict get [read_figures $out/drt_repair_$round.before.figures] setup_ns]
-  if {$best_setup eq ""} {
-    set best_setup $before
+  if {$best eq ""} {
+    set best [read_figures $out/drt_repair_$round.before.figures]
   }
-  puts [format "drt: repair round %d, setup %.3f ns, TNS %.1f ns, hold %.3f slow %.3f fast, %d cells touched, %d antenna nets, %d markers" \
+  puts [format "drt: repair round %d, setup %.3f ns, TNS %.1f ns, hold %.3f slow %.3f fast, %d slew and %d capacitance pins over, %d cells touched, %d antenna nets, %d markers" \
     $round [dict get $result setup_ns] [dict get $result tns_ns] [dict get $result hold_slow] \
-    [dict get $result hold_fast] [dict get $result touched] [dict get $result antenna] [dict get $result markers]]
+    [dict get $result hold_fast] [dict get $result slew_pins] [dict get $result capacitance_pins] \
+    [dict get $result touched] [dict get $result antenna] [dict get $result markers]]
   if {[dict get $result touched] == 0} break
-  if {[dict get $result setup_ns] <= $best_setup} {
-    puts [format "drt: round %d dropped, setup %.3f ns is no better than %.3f ns" $round [dict get $result setup_ns] $best_setup]
+  set setup [dict get $result setup_ns]
+  set best_setup [dict get $best setup_ns]
+  set pins [limit_pins $result]
+  set best_pins [limit_pins $best]
+  if {!($setup > $best_setup || ($pins < $best_pins && $setup >= min(0.0, $best_setup)))} {
+    puts [format "drt: round %d dropped, setup %.3f ns and %d pins over the limits against %.3f ns and %d" \
+      $round $setup $pins $best_setup $best_pins]
     break
   }
   if {[dict get $result markers] > $markers} {
     puts "drt: round $round dropped, [dict get $result markers] router markers against $markers"
     break
   }
-  set best_setup [dict get $result setup_ns]
+  set best $result
   set database $out/drt_repair_$round.output.odb
   set antenna_nets [dict get $result antenna]
   set markers [dict get $result markers]
   set worst_hold [expr {min([dict get $result hold_slow], [dict get $result hold_fast])}]
-  if {[dict get $result setup_ns] >= 0 && $worst_hold >= 0 && $antenna_nets == 0} break
+  if {$setup >= 0 && $worst_hold >= 0 && $antenna_nets == 0 && $pins == 0} break
 }
 
 file copy -force $database $out/8_2_drt.odb
@@ -67,6 +76,7 @@ puts "8_2_drt: wrote $out/8_2_drt.odb from $database"
 
 # report timing on the routed wires
 set figures [extract_outside $out/8_2_drt.odb $out/drt_extracted]
+puts "drt: [dict get $figures slew_pins] slew and [dict get $figures capacitance_pins] capacitance pins over their limits"
 foreach kind {slack setup hold drv} {
   file copy -force $out/drt_extracted.$kind.rpt $out/drt_$kind.rpt
 }

@@ -15,8 +15,8 @@ set start [cell_states]
 set counted [dict size $start]
 set table $out/rounds.txt
 set file [open $table w]
-puts $file [format "%-8s %6s %9s %10s %7s %10s %10s %8s %8s %7s %8s %7s %8s" round period setup_ns tns_ns failing \
-  hold_slow hold_fast touched total percent antenna markers minutes]
+puts $file [format "%-8s %6s %9s %10s %7s %10s %10s %6s %8s %8s %7s %8s %7s %8s" round period setup_ns tns_ns failing \
+  hold_slow hold_fast limits touched total percent antenna markers minutes]
 close $file
 
 # Append a round to the table and return the percentage of the base's cells touched so far.
@@ -24,9 +24,9 @@ proc log_round {name figures touched total} {
   global counted table period
   set percent [expr {100.0 * $total / $counted}]
   set minutes [expr {([clock seconds] - $::stage_start) / 60.0}]
-  set row [format "%-8s %6.2f %9.3f %10.1f %7d %10.3f %10.3f %8d %8d %7.2f %8d %7s %8.1f" $name $period \
+  set row [format "%-8s %6.2f %9.3f %10.1f %7d %10.3f %10.3f %6d %8d %8d %7.2f %8d %7s %8.1f" $name $period \
     [dict get $figures setup_ns] [dict get $figures tns_ns] [dict get $figures failing] \
-    [dict get $figures hold_slow] [dict get $figures hold_fast] $touched $total $percent \
+    [dict get $figures hold_slow] [dict get $figures hold_fast] [limit_pins $figures] $touched $total $percent \
     [dict get $figures antenna] [dict get $figures markers] $minutes]
   set file [open $table a]
   puts $file $row
@@ -86,14 +86,15 @@ for {set round 1} {$round <= $round_limit} {incr round} {
   set database $out/round_$round.output.odb
   set percent [log_round round$round $figures [dict get $figures touched] [dict get $figures total]]
   set worst_hold [expr {min([dict get $figures hold_slow], [dict get $figures hold_fast])}]
-  if {[dict get $figures setup_ns] >= 0 && $worst_hold >= 0} {
-    puts "eco: timing met in round $round"
+  if {[dict get $figures setup_ns] >= 0 && $worst_hold >= 0 && [limit_pins $figures] == 0} {
+    puts "eco: timing and limits met in round $round"
     break
   }
   set setup_gain [expr {[dict get $figures setup_ns] - [dict get $previous setup_ns]}]
   set total_gain [expr {[dict get $figures tns_ns] - [dict get $previous tns_ns]}]
   set hold_gain [expr {$worst_hold - min([dict get $previous hold_slow], [dict get $previous hold_fast])}]
-  if {$setup_gain < 0.01 && $total_gain < 1.0 && $hold_gain < 0.005} {
+  set limit_gain [expr {[limit_pins $previous] - [limit_pins $figures]}]
+  if {$setup_gain < 0.01 && $total_gain < 1.0 && $hold_gain < 0.005 && $limit_gain <= 0} {
     puts "eco: round $round gained nothing, no further round"
     break
   }

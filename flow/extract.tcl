@@ -21,7 +21,9 @@ set figures [list \
   tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
   failing [sta::endpoint_violation_count max] \
   hold_slow [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
-  hold_fast [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+  hold_fast [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+  slew_pins [sta::max_slew_violation_count] \
+  capacitance_pins [sta::max_capacitance_violation_count]]
 set file [open $base.figures w]
 puts $file $figures
 close $file

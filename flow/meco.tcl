@@ -297,3 +297,6 @@ puts "meco: $timing"
 if {[dict get $figures setup_ns] < 0 || [dict get $figures hold_slow] < 0 || [dict get $figures hold_fast] < 0} {
   error "meco: timing missed after the patch"
 }
+if {[limit_pins $figures] > 0} {
+  error "meco: [dict get $figures slew_pins] slew and [dict get $figures capacitance_pins] capacitance pins over their limits after the patch"
+}

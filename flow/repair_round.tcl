@@ -71,9 +71,14 @@ proc extract_outside {database base} {
   set ::env(EXTRACT_BASE) $base
   exec openroad -exit -no_init -no_splash -threads [thread_count] $::flow_dir/extract.tcl >& $base.log
   set figures [read_figures $base.figures]
-  puts [format "extract %s: setup %.3f ns, TNS %.1f ns, %d endpoints, hold %.3f slow %.3f fast" \
+  puts [format "extract %s: setup %.3f ns, TNS %.1f ns, %d endpoints, hold %.3f slow %.3f fast, %d slew and %d capacitance pins over" \
     [file tail $base] {*}[dict values $figures]]
   return $figures
+}
+
+# Count the pins over their slew or capacitance limit in a round's figures.
+proc limit_pins {figures} {
+  return [expr {[dict get $figures slew_pins] + [dict get $figures capacitance_pins]}]
 }
 
 # Check antennas on the routed wires and return the count of nets over the ratio.
@@ -248,8 +253,8 @@ proc repair_round {label base {route incremental}} {
   write_db $base.input.odb
   set figures [extract_outside $base.input.odb $base.before]
   if {[dict get $figures setup_ns] >= $routed_setup_margin && [dict get $figures hold_slow] >= 0 &&
-      [dict get $figures hold_fast] >= 0} {
-    puts "$label: timing met on the input, nothing to repair"
+      [dict get $figures hold_fast] >= 0 && [limit_pins $figures] == 0} {
+    puts "$label: timing and limits met on the input, nothing to repair"
     return [dict merge $figures [dict create touched 0 antenna 0 markers 0 changed {}]]
   }
 

@@ -137,11 +137,12 @@ set hold_margin 0.05
 # Repair on routed wires aims 0.3 ns past the period, the step from 8.8 ns to the ECO's
 # 8.5 ns, so that the ECO starts near its target. Each round keeps the global route of
 # the nets that it leaves alone and routes the block again in detail (about 25 minutes on
-# 8 threads). The base takes up to two rounds: after one, pass 33 still missed by 0.030 ns
+# 8 threads). The base takes up to three rounds: after one, pass 33 still missed by 0.030 ns
 # on one endpoint with one antenna net left, and its ECO round on a fresh global route met
-# 8.5 ns with no antenna net.
+# 8.5 ns with no antenna net. Pass 39 met timing after two rounds with six pins over the slew
+# limit, which a third round repairs.
 set routed_setup_margin 0.3
-set routed_repair_rounds 2
+set routed_repair_rounds 3
 
 # Repair on routed wires also aims under the slew and capacitance limits, because the
 # detailed route that follows changes the wires of nets that the repair never touched (pass 22:
