@@ -22,8 +22,9 @@ export FLOW_OUT SDC_FILE RTL_FILES
 export TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 
 # OpenROAD runs on 8 threads, and on 7 from global placement to global route. At these
-# thread counts the whole flow repeats exactly, but the placement repair's result
-# depends on the count, so keep these (runs/repeatability.rst). Stages that save pictures run
+# thread counts every stage from the global route on repeats exactly, and the placement
+# repair's result depends on the count, so keep these. The placement stage can still mirror
+# a few cells differently from run to run (runs/repeatability.rst). Stages that save pictures run
 # under a virtual display (Debian package xvfb), which save_image needs.
 OPENROAD := openroad -exit -no_init -no_splash -threads 8
 PLACE_OPENROAD := openroad -exit -no_init -no_splash -threads 7

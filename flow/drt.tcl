@@ -20,9 +20,9 @@ write_db $out/8_2_routed.odb
 # Repair timing and the slew and capacitance limits on the extracted wires, in rounds while
 # they gain, each round in a session of its own that routes the block again. A round is kept
 # if it gains setup slack, or if it leaves fewer pins over their limits and no negative slack
-# that was not there before. Pass 39's second round met
-# timing, but its antenna repair hung three diodes on a long net behind a nor2_1 and left six
-# pins over the slew limit at the slow corner, which only a further round repairs.
+# that was not there before. Pass 39's second round, on a fresh global route, met timing but
+# left a 330 um net behind a nor2_1, with three antenna diodes from the first detailed route,
+# 0.04 ns over the slew limit at the slow corner, and only a further round repairs that.
 set database $out/8_2_routed.odb
 set best ""
 for {set round 1} {$round <= $routed_repair_rounds} {incr round} {

@@ -16,8 +16,9 @@ synthesis to GDS and hand-off views, ran the sign-off command on each and the
 project's own checks on each database, and ended with exit 0
 (`runs/release-1.4.rst`). Each worker's datapath lies in one region that both
 its window banks face, with the symbol channels kept to their pin strips
-(`runs/arrangements.rst`), and the flow repeats at its thread counts:
-pass 37 gave the same databases as pass 36 from the global route on
+(`runs/arrangements.rst`). At its thread counts the flow repeats from the
+global route on, but the placement stage can mirror a few cells differently
+from run to run, and the later stages then differ too
 (`runs/repeatability.rst`).
 
 **Both revisions of release 1.4 sign off.** In the run itself the base gives
@@ -36,9 +37,12 @@ committed flow from placement (not a clean-checkout release run), built all
 three revisions: the base meets 8.8 ns at +0.344 ns, the timing ECO 8.5 ns at
 +0.338 ns with 0.09% of cells touched, and revision B 8.5 ns at +0.338 ns on
 nine spare gates, with no cell added, moved or resized and only Metal1 to
-Metal5 and Via1 to Via4 changed (`runs/metal-eco.rst`). The clean-checkout
-run of this state, release 2.0, has not been made yet, so the table below
-still gives release 1.4.
+Metal5 and Via1 to Via4 changed (`runs/metal-eco.rst`). Release 2.0 has not
+been made yet, so the table below still gives release 1.4. Its first
+clean-checkout run, pass 39 (`255ecdc`), signed off the timing ECO and
+revision B, but the base failed sign-off on six pins 0.039 ns over the slew
+limit, which the routed repair rounds did not look at. They now repair
+those limits too (`495ec25`, `runs/release-2.0.rst`).
 
 The bench gained a clock-gate and SRAM watch bench, which catches mutants 18
 and 99 of the draw in the mutant check, and an internal-state bench on the
@@ -138,9 +142,10 @@ steps and took 9.2 minutes on a clean checkout of this machine's 15 cores.
 
 Flow stages are make targets, each writing a database under `build/flow/`:
 `synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `grt`, then `cts`,
-`route`, `drt` (detailed route and antenna repair, then as many timing
-repair rounds on the extracted wires as `routed_repair_rounds` sets, two by
-default, each keeping the stored global route), `finish`, `gds` and `views`.
+`route`, `drt` (detailed route and antenna repair, then timing, slew and
+capacitance repair rounds on the extracted wires, up to
+`routed_repair_rounds`, three by default, each keeping the stored global
+route), `finish`, `gds` and `views`.
 `make eco` times a copy of the routed base at 8.5 ns and repairs it in
 rounds (up to three by default, `ECO_ROUNDS`), each in a session of its own that
 routes the changed nets globally on top of the stored guides, as the base's
@@ -151,8 +156,9 @@ global routes, never on placement estimates. The budget check is
 `checks/eco_budget.tcl`, and `make eco-views` writes the ECO's views. A stage
 reruns only when the content of its inputs changes. OpenROAD runs on 8
 threads, and on 7 from global placement to global route. At these counts two
-runs of the same commit give the same databases at every stage, the ECO
-included (`runs/repeatability.rst`).
+runs from the same placement give the same databases at every later stage,
+the ECO included, but the placement stage itself can mirror a few cells
+differently (`runs/repeatability.rst`).
 Revision B is built by `make meco`, which
 synthesizes revision B (`build/revb/`), patches it onto spare cells of the
 timing ECO's final database with `flow/meco.tcl` (`build/meco/`, patch table
