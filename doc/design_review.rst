@@ -283,7 +283,8 @@ and added here.
        drivers of size 1.
      - minor
      - Two unconnected ``sg13g2_antennanp`` in each cluster.
-     - metal ECO stage of pass 38 (antenna nets)
+     - metal ECO stage of pass 38 (antenna nets); in pass 40 the stage joined
+       one spare diode to the patch's event net and routed clean
    * - P7
      - A cluster was a row 77 um long, so the two writer clusters, planned
        40 um apart, interleaved, and tile clusters overlapped the packer's and

@@ -357,14 +357,15 @@ for tape-out while any of its lines is open.
      - ECO, 8.5 ns
      - Revision B, 8.5 ns
    * - ``signoff run`` result
-     - signed off: pass 37 (release 1.4), SIGNOFF PASS in the run
-     - signed off: pass 37's ECO, SIGNOFF PASS in the run
-     - signed off in trial pass 38, SIGNOFF PASS (30 passed); no release run yet
+     - signed off: pass 40 (release 2.0), SIGNOFF PASS in the run and with
+       ``--release``
+     - signed off: pass 40, SIGNOFF PASS in the run and with ``--release``
+     - signed off: pass 40, SIGNOFF PASS in the run and with ``--release``
    * - Setup and hold, every mode and corner
-     - passes: setup +0.155 ns, hold +0.025 ns; at 8.5 ns the same database
-       has -0.145 ns (2 endpoints)
-     - passes: setup +0.263 ns, hold +0.012 ns
-     - passes: setup +0.338 ns, hold +0.048 ns
+     - passes: setup +0.455 ns, hold +0.048 ns; at 8.5 ns the same database
+       has +0.155 ns (flow's extraction)
+     - passes: setup +0.292 ns, hold +0.048 ns
+     - passes: setup +0.292 ns, hold +0.044 ns
    * - Slew, capacitance and fanout
      - passes
      - passes
@@ -378,30 +379,28 @@ for tape-out while any of its lines is open.
      - clean
      - clean
    * - Static drop
-     - 0.11% VDD, 0.60% VSS
-     - 0.11% VDD, 0.62% VSS at 8.5 ns (114.7 mW)
+     - 0.08% VDD, 0.57% VSS (110.5 mW)
+     - 0.08% VDD, 0.59% VSS at 8.5 ns (114.4 mW)
      - 0.08% VDD, 0.59% VSS at 8.5 ns (114.4 mW)
    * - Equivalence with the frozen RTL
      - ``equiv`` and ``rtl`` pass
      - ``equiv`` against the base netlist and ``rtl`` pass
      - ``equiv`` against revision B's netlist and ``rtl`` against revision B's RTL pass
    * - Clock insertion and skew (``checks/clock_tree.tcl``)
-     - passes: skew 0.449 ns at slow (insertion 2.080 to 2.530 ns)
-     - passes: skew 0.424 ns at slow (insertion 2.082 to 2.506 ns)
-     - passes: skew 0.310 ns at slow (insertion 2.112 to 2.422 ns)
+     - passes: skew 0.326 ns at slow (insertion 2.112 to 2.438 ns)
+     - passes: skew 0.322 ns at slow (insertion 2.111 to 2.434 ns)
+     - passes: skew 0.319 ns at slow (insertion 2.116 to 2.434 ns)
    * - ECO budget of 3% of instances
      - not applicable
-     - 0.29%, ``checks/eco_budget.tcl`` passes
-     - no cell added, removed, moved or resized (``frozen``), 51 nets routed again, 9 masks (Metal1 to Metal5, Via1 to Via4)
+     - 0.02% (9 cells), ``checks/eco_budget.tcl`` passes
+     - no cell added, removed, moved or resized (``frozen``), 48 nets routed
+       again, 9 masks (Metal1 to Metal5, Via1 to Via4)
    * - View read-back (``checks/views_readback.tcl``)
-     - passes on pass 37 (201 pins on their edges, three Liberty corners each
+     - passes on pass 40 (201 pins on their edges, three Liberty corners each
        written in a session of its own)
-     - passes on pass 37's ECO (``make eco-views``)
-     - passes on pass 38 (``make meco-views``)
+     - passes on pass 40 (``make eco-views``)
+     - passes on pass 40 (``make meco-views``)
 
-The base and ECO columns are those of release 1.4, which has no spare cells.
-Pass 38, the trial with the spare cells, also gave SIGNOFF PASS for the base
-(setup +0.344 ns, hold +0.025 ns) and the ECO (setup +0.338 ns, hold
-+0.048 ns, 0.09% of instances), and revision B is built on that ECO
-(``runs/metal-eco.rst``). Views for tape-out come from the release run of
-that state, release 2.0, which has not been made yet.
+All three columns are those of release 2.0, whose base carries the spare
+cells (``runs/release-2.0.rst``). Take the views for tape-out from that
+release.

@@ -281,4 +281,5 @@ the record checks included. At a release the design's bench alone counts:
 17 of 20 on revision B, all above the bars.
 
 Not done in this pass: the run is not a clean-checkout ``make signoff``, so
-it does not stand as release 2.0.
+it does not stand as release 2.0. Release 2.0 is pass 40
+(``release-2.0.rst``).

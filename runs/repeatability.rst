@@ -84,9 +84,10 @@ scripts were run directly, with the inputs that their content stamps list.
    * - the whole flow, pass 39 (``255ecdc``) and pass 40 (``495ec25``), each a
        make signoff in a clean checkout
      - 7 and 8, as the Makefile pins them
-     - yes, to the detailed route
-     - ``5_2_place.odb`` to ``8_1_route.odb`` alike; the commits differ in the
-       routed rounds' stop rule
+     - yes, through the second routed round
+     - ``5_2_place.odb`` to the second round's database alike, and pass 40's
+       third round equal to a trial of it on pass 39's database; the commits
+       differ in the routed rounds' stop rule
    * - placement stage on pass 39's ``5_1_gpl.odb``, two runs, then two runs
        with address-space randomization off
      - 2 and 2
@@ -120,7 +121,7 @@ This time the global route carried the difference on. Its figures were the
 same (-2.502 ns before repair, +0.220 ns after), but the databases differ from
 there, and the routed base's first repair round ended at -0.057 ns in pass 38
 and -0.294 ns in pass 39. Pass 40 (``495ec25``) then gave the same placement as
-pass 39, and the same databases up to the detailed route.
+pass 39, and the same databases through the routed base's second round.
 
 Two more runs of the placement stage on pass 39's ``5_1_gpl.odb``, at 2 threads
 each, again differed in two of these cells. Two runs with the address-space

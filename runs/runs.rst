@@ -570,6 +570,15 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - 0
      - +0.220 after repair; routed base -0.294, then +0.266 after two rounds with six pins over the slew limit (base sign-off failed electrical); ECO +0.277 at 8.5 ns after one round, 0.11%; metal ECO +0.277 at 8.5 ns
      - 59%
+   * - pass 40
+     - ``495ec25``, ``make -j3 signoff`` in a clean checkout (release 2.0)
+     - GDS, views, timing ECO, metal ECO and sign-off of the three revisions
+     - 41,178
+     - +0.660 / 0
+     - +0.050
+     - 0
+     - pass 39's databases to the second round; routed base +0.455 after three rounds, no pin over a limit; ECO +0.292 at 8.5 ns after one round, 0.02%; metal ECO +0.292 at 8.5 ns (the three revisions signed off)
+     - 59%
    * - trials tport, tcap, tboth
      - pass 35's power-grid database (``bcdfc63``), one placement rule or both taken out
      - global route

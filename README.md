@@ -8,43 +8,47 @@ edge, a 32-bit decoded output on the east edge and an AHB-Lite register slave
 on the north edge. The base revision is timed at 8.8 ns, and a timing ECO on
 its routed database reaches 8.5 ns.
 
-![Routed layout of the base revision, release 1.4 (pass 37, the same database as pass 35)](runs/img/final_pass35.png)
+![Routed layout of the base revision, release 2.0 (pass 40)](runs/img/final_pass40.png)
 
-Release 1.4 is commit `389099c`. Its run, pass 37, is `make -j2 signoff` in a
-clean checkout, run once without a stop: it built both revisions from
-synthesis to GDS and hand-off views, ran the sign-off command on each and the
-project's own checks on each database, and ended with exit 0
-(`runs/release-1.4.rst`). Each worker's datapath lies in one region that both
-its window banks face, with the symbol channels kept to their pin strips
-(`runs/arrangements.rst`). At its thread counts the flow repeats from the
-global route on, but the placement stage can mirror a few cells differently
-from run to run, and the later stages then differ too
-(`runs/repeatability.rst`).
+Release 2.0 is commit `495ec25`. Its run, pass 40, is `make -j3 signoff` in a
+clean checkout with an empty home folder, run once without a stop (14:52 to
+17:48, 2 h 55 min): it built the three revisions from synthesis to GDS and
+hand-off views, ran the sign-off command on each and the project's own checks
+on each database, and ended with exit 0 (`runs/release-2.0.rst`). Each
+worker's datapath lies in one region that both its window banks face, with
+the symbol channels kept to their pin strips (`runs/arrangements.rst`).
 
-**Both revisions of release 1.4 sign off.** In the run itself the base gives
-SIGNOFF PASS at 8.8 ns (setup +0.155 ns, hold met, DRC, LVS and antennas
-clean), and the ECO gives SIGNOFF PASS at 8.5 ns after two rounds (setup
-+0.263 ns, hold met), with 0.29% of cells touched and equivalent to the base.
-Both record checks pass against `runs/signoff.csv`.
+**All three revisions of release 2.0 sign off.** In the run itself the base
+gives SIGNOFF PASS at 8.8 ns (setup +0.455 ns after three routed repair
+rounds, hold met, DRC, LVS and antennas clean), the timing ECO gives SIGNOFF
+PASS at 8.5 ns (setup +0.292 ns, 0.02% of cells touched,
+equivalent to the base), and revision B gives SIGNOFF PASS at 8.5 ns
+(setup +0.292 ns, equivalent to revision B's RTL). The three record
+checks pass against `runs/signoff.csv`, and `signoff run --release` gives
+SIGNOFF PASS on each.
 
-**Since release 1.4** the base carries 644 spare cells in 23 clusters (plan,
-Spare cells), and a third revision, B, is made from the timing ECO's routed
-database by a metal-only ECO on those spares: `ID` reads 0x5C7D_0101 and a
-repeated `sym_sof` no longer counts in `SOF_ERRORS` (`doc/interface.rst`,
+Revision B differs from the others in function: `ID` reads 0x5C7D_0101 and
+a repeated `sym_sof` no longer counts in `SOF_ERRORS` (`doc/interface.rst`,
 Revisions). The RTL holds both revisions under the define `SCTCM_REV_B`, and
-revision A's synthesized netlist is unchanged. Pass 38, a trial of the
-committed flow from placement (not a clean-checkout release run), built all
-three revisions: the base meets 8.8 ns at +0.344 ns, the timing ECO 8.5 ns at
-+0.338 ns with 0.09% of cells touched, and revision B 8.5 ns at +0.338 ns on
-nine spare gates, with no cell added, moved or resized and only Metal1 to
-Metal5 and Via1 to Via4 changed (`runs/metal-eco.rst`). Release 2.0 has not
-been made yet, so the table below still gives release 1.4. Its first
-clean-checkout run, pass 39 (`255ecdc`), signed off the timing ECO and
-revision B, but the base failed sign-off on six pins 0.039 ns over the slew
-limit, which the routed repair rounds did not look at. They now repair
-those limits too (`495ec25`, `runs/release-2.0.rst`).
+revision A's synthesized netlist is unchanged. The base carries 644 spare
+cells in 23 clusters (plan, Spare cells), 1.3% of its instances. Revision B
+is made from the timing ECO's routed database by a metal-only ECO on nine
+spare gates and one spare diode, which took 7 minutes in the run: no cell added, removed,
+moved or resized, 48 nets routed again (32 with new pins, the 14
+clock-trunk nets and two neighbours), and nine masks changed,
+Metal1 to Metal5 and Via1 to Via4, with no base layer, TopVia1 or TopMetal1
+among them (`runs/metal-eco.rst`).
 
-The bench gained a clock-gate and SRAM watch bench, which catches mutants 18
+The first attempt at this release, pass 39 (`255ecdc`), failed on the base's
+sign-off: six pins of one net were 0.039 ns over the slew limit after the
+routed repair rounds, which did not look at that limit. Since `495ec25` the
+rounds repair slew and capacitance as well, and pass 40 took a third round
+for it. At its thread counts the flow repeats from the global route on, but
+the placement stage can mirror a few cells differently from run to run, and
+the later stages then differ too (`runs/repeatability.rst`). Pass 40 gave
+the same placement as pass 39.
+
+The bench has a clock-gate and SRAM watch bench, which catches mutants 18
 and 99 of the draw in the mutant check, and an internal-state bench on the
 RTL, which catches 19, 96 and 105 when they are written into a copy of the
 RTL (`runs/verification.rst`). 19, 96 and 105 still survive the mutant check,
@@ -56,54 +60,57 @@ loop keeps its cells within 200 by 200 um (`checks/loop_box.tcl`), although
 every revision meets timing with them. The miss stands in `signoff/pending`,
 and `make signoff` prints it as a listed failure.
 
-Releases 1.1 to 1.3 (`c29085e`, `bcdfc63` and `79ed856`, passes 34 to 36)
-are recorded in `runs/release-1.1.rst` to `runs/release-1.3.rst`.
+Releases 1.1 to 1.4 (`c29085e`, `bcdfc63`, `79ed856` and `389099c`, passes 34
+to 37) are recorded in `runs/release-1.1.rst` to `runs/release-1.4.rst`.
 
 The RTL is frozen at commit `8e4bf72` (`runs/rtl-freeze.rst`), with one
 change since, revision B's, under its define.
 
 ## Targets and results
 
-The figures are pass 37's, release 1.4 (`389099c`): from `signoff run` on
+The figures are pass 40's, release 2.0 (`495ec25`): from `signoff run` on
 each revision's final database in the run's `make signoff`, from
-`checks/run_all.sh`, `checks/loop_box.tcl` and `flow/check_floorplan.tcl` in
-the same run, and from the flow's logs.
+`checks/run_all.sh`, `checks/loop_box.tcl`, `checks/eco_budget.tcl`,
+`checks/spare_list.tcl`, `checks/mask_diff.py` and `flow/check_floorplan.tcl`
+in the same run, and from the flow's logs.
 
-| Target | Limit | Base (8.8 ns) | ECO (8.5 ns) |
-|---|---|---|---|
-| Frame period, two workers | at most 9,600 cycles | 8,913 cycles (bench `workload`) | same RTL |
-| Frame period, one worker | at most 19,200 cycles | 17,105 cycles (`tb/run_workers1.sh`) | same RTL |
-| Bit-exact with the model | every decoded bit | 9 frames x 4 variants exact | same RTL |
-| Line and branch coverage | 90% | 99.38% and 98.60% | same RTL |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 (`runs/verification.rst`) | 29 of 30, 18 of 20 (108 proved equivalent in this run) |
-| Cells after synthesis | about 31,000 planned | 41,178 | 41,178 |
-| SRAM macros | 14 | 14 | 14 |
-| Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | same |
-| Starting utilization | 52% | 51.96% | same |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | same |
-| Setup, slow corner | no negative slack | +0.155 ns | +0.263 ns |
-| Hold, every corner | no negative slack | met (+0.025 ns, sign-off) | met (+0.012 ns, sign-off) |
-| Setup at 8.5 ns on the base | for the ECO | -0.145 ns (2 endpoints, TNS -0.2 ns), extracted | |
-| Clock insertion, slow corner | at most 3.0 ns | 2.080 to 2.530 ns (`checks/clock_tree.tcl`) | 2.082 to 2.506 ns |
-| Clock skew, slow corner | at most 0.6 ns | 0.449 ns (flip-flop and SRAM pins) | 0.424 ns |
-| Clock-pin slew | at most 150 ps at typical | no pin over | no pin over |
-| Slew, capacitance, fanout | within the limits | within | within |
-| Static IR drop | at most 3% per rail | 0.11% VDD, 0.60% VSS | 0.11% VDD, 0.62% VSS |
-| Power (workload, typical) | none | 110.8 mW | 114.7 mW |
-| DRC and LVS | clean | clean | clean |
-| Antenna | clean | clean | clean |
-| `rtl` and `equiv` comparison | pass | pass | `equiv` against the base netlist and `rtl` pass |
-| ECO budget | at most 3% of instances | | 0.29% (153 of 52,460 cells), `checks/eco_budget.tcl` passes |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS (design's bench alone: 28 of 30, 17 of 20) | SIGNOFF PASS (the same) |
-| Recursion loop boxes | 200 x 200 um, no macro inside | 237 x 91 to 383 x 53 um, one over a macro | same |
+| Target | Limit | Base (8.8 ns) | Timing ECO (8.5 ns) | Revision B (8.5 ns) |
+|---|---|---|---|---|
+| Frame period, two workers | at most 9,600 cycles | 8,913 cycles (bench `workload`) | same RTL | 8,913 cycles |
+| Frame period, one worker | at most 19,200 cycles | 17,105 cycles (`tb/run_workers1.sh`) | same RTL | not run on revision B, whose change touches no datapath |
+| Bit-exact with the model | every decoded bit | 9 frames x 4 variants exact | same RTL | exact (revision B's bench) |
+| Line and branch coverage | 90% | 99.38% and 98.60% | same RTL | 99.38% and 98.60% |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 (`runs/verification.rst`) | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Cells after synthesis | about 31,000 planned | 41,178 | 41,178 | 41,637 (revision B's netlist, for equivalence) |
+| SRAM macros | 14 | 14 | 14 | 14 |
+| Die aspect and size | 1.5:1, at most 3,190,000 um2 | 2,177.28 x 1,451.52 um (3,160,365 um2) | same | same |
+| Starting utilization | 52% | 51.96% | same | same |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | same | same |
+| Setup, slow corner | no negative slack | +0.455 ns | +0.292 ns | +0.292 ns |
+| Hold, every corner | no negative slack | met (+0.048 ns, sign-off) | met (+0.048 ns) | met (+0.044 ns) |
+| Setup at 8.5 ns on the base | for the ECO | +0.155 ns, extracted (`build/eco/rounds.txt`) | | |
+| Clock insertion, slow corner | at most 3.0 ns | 2.112 to 2.438 ns (`checks/clock_tree.tcl`) | 2.111 to 2.434 ns | 2.116 to 2.434 ns |
+| Clock skew, slow corner | at most 0.6 ns | 0.326 ns (flip-flop and SRAM pins) | 0.322 ns | 0.319 ns |
+| Clock-pin slew | at most 150 ps at typical | no pin over | no pin over | no pin over |
+| Slew, capacitance, fanout | within the limits | within (worst slew 0.455 of 0.595 ns) | within | within |
+| Static IR drop | at most 3% per rail | 0.08% VDD, 0.57% VSS | 0.08% VDD, 0.59% VSS | 0.08% VDD, 0.59% VSS |
+| Power (workload, typical) | none | 110.5 mW | 114.4 mW | 114.4 mW |
+| DRC and LVS | clean | clean | clean | clean |
+| Antenna | clean | clean | clean | clean |
+| `rtl` and `equiv` comparison | pass | pass | `equiv` against the base netlist and `rtl` pass | `equiv` against revision B's netlist and `rtl` against revision B's RTL pass |
+| ECO budget | at most 3% of instances | | 0.02% (9 of 53,238 cells), `checks/eco_budget.tcl` passes | no cell added, removed, resized or moved (`frozen`) |
+| Spare cells | about 1% of instances | 644 placed (1.3%), none used | 644, none used | 644, 9 gates and 1 diode used |
+| Metal-only change | metal and via masks only | | | 9 masks (Metal1 to Metal5, Via1 to Via4), 48 nets routed again |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS (design's bench alone: 28 of 30, 17 of 20) | SIGNOFF PASS (the same) | SIGNOFF PASS (the same) |
+| Recursion loop boxes | 200 x 200 um, no macro inside | 237 x 91 to 383 x 53 um, one over a macro | same | same |
 
 `checks/run_all.sh` passes all ten of the project's checks on each revision
 in the run: the four-state reset simulation on the RTL, the synthesized and
 the final netlist, the scan shift through all eight chains, and the clock
-tree at every corner in both modes (base skew 0.449, 0.358 and 0.301 ns at
-slow, typical and fast, ECO 0.424, 0.338 and 0.286 ns). `flow/check_floorplan.tcl` passes on both
-final databases. Both revisions' views were built by make and read back
+tree at every corner in both modes (base skew 0.326, 0.261 and 0.223 ns at
+slow, typical and fast). `flow/check_floorplan.tcl` passes on the three final
+databases, and the three revisions' views were built by make and read back
 (`checks/views_readback.tcl`).
 
 Mutants 19, 96 and 105 survive the mutant check and are listed as bench
