@@ -145,7 +145,7 @@ floorplan checks, and the early sign-off run on the placed database. The flow,
 the simulation steps and revision B's function checks run beside the sign-off
 checks, each into its own log under `build/test/`, which is printed when the
 step ends. It ends with a line of passed and failed
-steps and took 9.2 minutes on a clean checkout of this machine's 15 cores.
+steps and took 4.9 minutes on a clean checkout of 0ad0135 with this machine's 15 cores otherwise idle.
 
 Flow stages are make targets, each writing a database under `build/flow/`:
 `synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place`, `grt`, then `cts`,
