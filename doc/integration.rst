@@ -199,42 +199,40 @@ The ``dec_clk`` pin sits at the south-west corner, beside the chip's clock
 pad. Inside the block a designed trunk carries the clock to a root at the die
 centre, and from there to every sink. The specification limits the insertion
 delay from the pin to any sink to 3.0 ns and the skew to 0.6 ns at the slow
-corner, over the flip-flop and SRAM clock pins. The planned insertion is about 2.2 ns at
-the slow corner (estimate).
+corner, over the flip-flop and SRAM clock pins. The planned insertion is
+about 2.2 ns at the slow corner (estimate).
 
 The demodulator and the deframer share the pad, so you must balance their
 own trees against the block's insertion at each corner, or the ``sym_`` and
-``out_`` budgets will not hold. Take the figures from the table below. They
-come from ``checks/clock_tree.tcl`` on the final database of each revision
-(``CLOCK_DB=build/flow/final.odb``, and ``build/eco/final.odb`` for the ECO,
-``MODE=func``, one run for each ``CORNER``). The figures are those of pass
-37, the run of release 1.4 (``runs/release-1.4.rst``), in which both
-revisions are signed off.
+``out_`` budgets will not hold. Take the figures from the table below, which
+gives the shortest to the longest insertion of each revision. They come from
+``checks/clock_tree.tcl`` on the final database of each revision
+(``CLOCK_DB=build/flow/final.odb``, ``build/eco/final.odb`` for the ECO and
+``build/meco/final.odb`` for revision B, ``MODE=func``, one run for each
+``CORNER``) in pass 40, the run of release 2.0 (run record Release 2.0,
+section Project checks). That run measured every corner, and its record keeps
+the insertion at the slow corner only.
 
-.. list-table:: dec_clk insertion delay, functional mode
+.. list-table:: dec_clk insertion delay (ns), functional mode, release 2.0
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 28 28 28
 
    * - Corner
-     - Base, shortest (ns)
-     - Base, longest (ns)
-     - ECO, shortest (ns)
-     - ECO, longest (ns)
+     - Base, 8.8 ns
+     - ECO, 8.5 ns
+     - Revision B, 8.5 ns
    * - slow
-     - 2.080
-     - 2.530
-     - 2.082
-     - 2.506
+     - 2.112 to 2.438
+     - 2.111 to 2.434
+     - 2.116 to 2.434
    * - typical
-     - 1.377
-     - 1.735
-     - 1.377
-     - 1.716
+     - not recorded
+     - not recorded
+     - not recorded
    * - fast
-     - 0.979
-     - 1.281
-     - 0.979
-     - 1.266
+     - not recorded
+     - not recorded
+     - not recorded
 
 Each Liberty view also carries the insertion to the port registers as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``dec_clk`` and
@@ -251,47 +249,54 @@ Power
 
 The supply pins are VDD and VSS, as vertical TopMetal1 straps 4.0 um wide at
 a pitch of 75.6 um for each net over the full height of the block, 29 for
-VDD and 28 for VSS in pass 37. Each SRAM's VDDARRAY is
+VDD and 28 for VSS, with the two nets 37.8 um apart. Each SRAM's VDDARRAY is
 joined to VDD inside the block.
 
 You must feed the straps from horizontal TopMetal2 straps of both nets at a
 pitch of at most 100 um over the whole block, with vias at every crossing.
 The block's drop analysis assumes exactly this feed. It places one feed point
 where each TopMetal1 strap meets a TopMetal2 strap, on 14 rows at 100 um
-pitch centred on the block (y 79.12 um to 1,379.12 um), which gives 406
-feed points on VDD and 392 on VSS (``flow/power_sources.tcl``, written to
-``signoff/sctcm_dec.power.toml``). A wider pitch or fewer crossings makes the
-drop inside the block larger than the figure below.
+pitch centred on the 1,451.52 um height of the block (y 75.76 um to
+1,375.76 um), which gives 406 feed points on VDD and 392 on VSS
+(``flow/power_sources.tcl``, written to ``signoff/sctcm_dec.power.toml``). A
+wider pitch or fewer crossings makes the drop inside the block larger than
+the figures below.
 
 The specification limits the static drop to 3% of the supply on each rail.
 The block takes all of its measured drop from these feed points, and the
 drop from the chip's pads to the TopMetal2 straps adds to it. Your grid
 must keep the sum within the chip's own rail budget.
 
-.. list-table:: Static drop and power on the workload
+.. list-table:: Static drop and power on the workload, release 2.0
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 31 9 20 20 20
 
    * - Figure
      - Limit
-     - Base revision
-     - ECO revision
+     - Base, 8.8 ns
+     - ECO, 8.5 ns
+     - Revision B, 8.5 ns
    * - Static drop, VDD
      - 3%
-     - 0.11% (1.29 mV), pass 37
-     - 0.11% (1.33 mV), pass 37's ECO
+     - 0.08%
+     - 0.08%
+     - 0.08%
    * - Static drop, VSS
      - 3%
-     - 0.60% (7.19 mV), pass 37
-     - 0.62% (7.42 mV), pass 37's ECO
+     - 0.57%
+     - 0.59%
+     - 0.59%
    * - Power on the workload, typical corner
      - none
-     - 110.8 mW at 8.8 ns, pass 37
-     - 114.7 mW at 8.5 ns, pass 37's ECO
+     - 110.5 mW
+     - 114.4 mW
+     - 114.4 mW
 
-These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml`` and
-``signoff/sctcm_dec_eco.toml`` on the final databases of pass 37 and of
-pass 37's ECO, with the activity of the testbench's sustained workload run.
+These figures come from ``signoff run`` with ``signoff/sctcm_dec.toml``,
+``signoff/sctcm_dec_eco.toml`` and ``signoff/sctcm_dec_meco.toml`` on the
+final databases of pass 40, the run of release 2.0 (run record Release 2.0,
+section Sign-off in the run), with the activity of the testbench's sustained
+workload run.
 
 Resets
 ======

@@ -16,6 +16,8 @@ Where a rule below counts clock edges across a synchronizer, the count is
 that of simulation. In silicon, a synchronizer whose input changes close to
 an edge can take one more cycle of its receiving clock. The bounds in
 nanoseconds and the counting rule after ``hresetn`` already allow for this.
+Bounds in ``hclk`` cycles count ``hclk`` edges, and bounds in ns count only
+time in which ``hclk`` runs.
 
 Ports
 =====
@@ -201,7 +203,9 @@ and ``sym_ready`` are both high. The block acts only on accepted symbols, so
 ``sym_sof`` and ``sym_data`` matter only in those cycles, and the demodulator
 may lower ``sym_valid`` without a transfer. ``sym_ready`` does not depend on
 ``sym_valid``, ``sym_sof`` or ``sym_data`` in the same cycle. It is low while
-the decoder is in reset and while no frame set is free or filling.
+the decoder is in reset and while no frame set is free or filling, and high in
+every other cycle from the third ``dec_clk`` edge after the release of
+``dec_rst_n``.
 
 The metric of 8PSK point ``y`` (0 to 7) is ``sym_data[6y+5:6y]``, unsigned,
 with larger values meaning more likely. The point with label ``y`` is at
@@ -240,6 +244,12 @@ sets are decoded and sent in the order in which they were filled.
      - the output packer takes it
      - its 64th beat is accepted
 
+A set starts decoding at the ``dec_clk`` edge after the one at which it may
+start, and decoding takes 2 I x 557 cycles (2 I x 1,069 with one worker) for
+I iterations. A decided set's first beat is offered at most 5 cycles after
+decoding ends or after the previous frame's ``out_eof`` beat is accepted,
+whichever is later.
+
 Only one frame decodes at a time, and only one is sent at a time. With
 ``ENABLE`` at 0 no new frame starts decoding, a frame already decoding runs
 to its end, and the input stops (``sym_ready`` low) once both sets are full.
@@ -272,11 +282,11 @@ the table shows.
        first, so only the first can count (as an early ``sym_sof``).
    * - Missing ``sym_sof`` (symbols while no frame is open)
      - The symbols are accepted and dropped.
-     - +1 for each run
+     - +1 for each run, at its first symbol
    * - Late ``sym_sof`` (symbols, then ``sym_sof``)
      - The symbols before it are dropped, as above, and ``sym_sof`` opens a
        frame.
-     - +1 for the run
+     - +1 for the run, at its first symbol
    * - ``sym_sof`` while no set is free or filling
      - ``sym_ready`` is low, so the symbol waits.
      - none
@@ -500,9 +510,9 @@ Bits 2:0 cross from ``dec_clk`` through a synchronizer. A change shows in
 
 ``CFG_MATCH`` is 1 exactly when the image last sent equals ``CTRL``, a round
 that carried it has completed since it was loaded, and the decoder has taken
-an image since its last reset. A write that changes ``CTRL`` therefore makes
-it read 0 from the next cycle. A write of the value that ``CTRL`` already
-holds leaves it at 1.
+an image since its last reset. A write that makes ``CTRL`` differ from the
+image last sent therefore makes it read 0 from the next cycle. A write of the
+value that ``CTRL`` already holds leaves it at 1.
 
 Counters
 --------
@@ -526,12 +536,14 @@ falls on the ``dec_clk`` edge at which its transfer is accepted.
 
 Events can fall on consecutive edges, and on two counters at one edge. Each
 event reaches its counter within 400 ns. Leave 1 us without events before
-you compare counters exactly.
+you compare counters exactly. The bounds in ns here and under Configuration
+are for the 20 ns ``hclk`` and grow in proportion to a longer ``hclk`` period.
 
 The events cross in rounds of a handshake, with up to 255 events of each
-counter waiting on the ``dec_clk`` side. A round takes at most about 35
-``dec_clk`` cycles, so the limit is reached only when ``hclk`` stops, or runs
-below about 3 MHz, while ``hresetn`` is high. Events beyond it are dropped.
+counter waiting on the ``dec_clk`` side, besides those of a round already in
+flight. A round takes at most about 35 ``dec_clk`` cycles, so the limit is
+reached only when ``hclk`` stops, or runs below about 3 MHz, while ``hresetn``
+is high. Events beyond it are dropped.
 
 Once 400 ns have passed since the last event, a counter holds the number of
 its events after the clear by the last write to it (see Shared resources).
@@ -707,14 +719,17 @@ image on every ``dec_clk`` edge while the synchronized ``dec_rst_n`` is low.
    * - After release
      - ``sym_ready`` rises at the third ``dec_clk`` edge after the release,
        so the first symbol can be accepted at the fourth, and it is handled
-       like any other. The copy is reloaded from ``CTRL`` within 500 ns and
-       applied at the next frame start. No frame can be complete by then, so
-       none is decoded with the reset image unless ``CTRL`` holds it.
+       like any other. The copy is reloaded from ``CTRL`` within 500 ns of
+       running ``hclk`` and applied at the next frame start. With ``hclk``
+       running no frame can be complete by then, so none is decoded with the
+       reset image unless ``CTRL`` holds it. While ``hclk`` stays stopped
+       after the release, frames can be decoded with the reset image.
      - A transfer is taken from the first ``hclk`` edge after the release.
        The first round starts at once, and the copy becomes the reset image
-       and is applied at the next frame start. ``STATUS`` bits 2:0 show the
-       levels again from the second ``hclk`` edge, and ``CFG_MATCH`` reads 1
-       once the first round has completed.
+       and is applied at the next frame start. ``STATUS`` bits 2:0 read 0 in
+       the data phase of a transfer taken at the first ``hclk`` edge and show
+       the levels from the second, and ``CFG_MATCH`` reads 1 once the first
+       round has completed.
    * - Counters
      - Unchanged, as given under Counters.
      - Cleared, and counting starts again after the release as given under
