@@ -3,7 +3,7 @@ SCTCM decoder integration
 =========================
 
 ``sctcm_dec`` is delivered as a hard block for the modem chip, in three
-revisions with the same footprint, pins, grid and clock tree. The base
+revisions with the same footprint, pins, grid and clock tree cells. The base
 revision is timed at 8.8 ns. The ECO revision is timed at 8.5 ns for the
 higher symbol-rate mode, and it differs from the base only in the resized,
 added or moved cells of the timing ECO. Revision B is a metal-only change of
@@ -204,8 +204,12 @@ about 2.2 ns at the slow corner (estimate).
 
 The demodulator and the deframer share the pad, so you must balance their
 own trees against the block's insertion at each corner, or the ``sym_`` and
-``out_`` budgets will not hold. Take the figures from the table below, which
-gives the shortest to the longest insertion of each revision. They come from
+``out_`` budgets will not hold. The three revisions share the tree's cells
+and connections, but not all of its wires: the timing ECO routes every clock
+net again and revision B the 14 trunk nets, so each revision has its own
+insertion. Take the figures of the revision that the chip is built with from
+the table below, which gives the shortest to the longest insertion of each
+revision. They come from
 ``checks/clock_tree.tcl`` on the final database of each revision
 (``CLOCK_DB=build/flow/final.odb``, ``build/eco/final.odb`` for the ECO and
 ``build/meco/final.odb`` for revision B, ``MODE=func``, one run for each

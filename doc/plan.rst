@@ -1243,6 +1243,20 @@ TNS, worst hold slack and the instances touched. The ECO has its own
 configuration, ``signoff/sctcm_dec_eco.toml``, with a ``[frozen]`` table and
 the same limits.
 
+The clock tree's cells and connections stay frozen, but its wires do not, and
+this is a listed miss. Each round clears every signal wire and routes the
+block again in detail, the clock nets among them, because the router reads a
+stored wire back at the default width and leaves the pins of the trunk's
+0.40 um wires open (DRT-0206). The metal ECO routes the 14 trunk nets again
+for the same reason. The insertion therefore moves a little from revision to
+revision. In release 2.0 it is 2.112 to 2.438 ns (skew 0.326 ns) on the base,
+2.111 to 2.434 ns (0.322 ns) on the timing ECO and 2.116 to 2.434 ns
+(0.319 ns) on revision B, at the slow corner. ``checks/clock_wires.tcl``, run
+by ``make signoff``, compares the clock wires of the timing ECO with the
+base's and those of revision B with the timing ECO's, and fails where a net
+differs other than beside the clock pin of a sink that the ECO resized or
+moved.
+
 References
 ==========
 

@@ -128,6 +128,13 @@ signoff: $(SIGNOFF_LOGS) $(ECO_OUT)/budget.rpt $(MECO_OUT)/masks.rpt \
 	  printf 'check_floorplan\t%s\n' $$revision/final.odb >> $(SIGNOFF_EXPECTED); \
 	  tail -n 20 $$revision/check_floorplan_final.log; \
 	done
+	for pair in $(FLOW_OUT):$(ECO_OUT) $(ECO_OUT):$(MECO_OUT); do \
+	  start=$${pair%%:*}/final.odb; eco=$${pair##*:}/final.odb; \
+	  CLOCK_WIRES_BASE=$$start CLOCK_WIRES_ECO=$$eco $(OPENROAD) checks/clock_wires.tcl > $${eco%.odb}.clock_wires.log 2>&1; \
+	  printf 'clock_wires\t%s\t%s\t%s\n' $$eco $$? $${eco%.odb}.clock_wires.log >> $(SIGNOFF_RESULTS); \
+	  printf 'clock_wires\t%s\n' $$eco >> $(SIGNOFF_EXPECTED); \
+	  grep "^clock_wires:" $${eco%.odb}.clock_wires.log | tail -n 4; \
+	done
 	for database in $(LOOP_DATABASES); do \
 	  LOOP_DB=$$database LOOP_REPORT=$${database%.odb}.loops.rpt $(OPENROAD) checks/loop_box.tcl \
 	    > $${database%.odb}.loops.log 2>&1; \

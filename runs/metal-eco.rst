@@ -26,8 +26,9 @@ Both nets belong to the clock trunk, the 14 nets with the ``clock_trunk``
 non-default rule. The router cannot read back their stored wires, as it could
 not read back other nets in the timing ECO's rounds (DRT-1010 and DRT-0206,
 ``repair_round.tcl``). The stage now clears and routes the 14 trunk nets
-with the patch. Their cells and sinks are unchanged, so the clock tree stays
-frozen.
+with the patch. Their cells and sinks are unchanged, so sign-off's frozen
+clock tree, which compares cells and connections, passes, but their wires are
+new (``clock-wiring.rst``).
 
 The second run routed clean but left one antenna net::
 

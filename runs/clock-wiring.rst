@@ -1,0 +1,124 @@
+Clock wiring through the ECOs
+=============================
+
+The specification freezes the clock tree in the timing ECO. Release 2.0's
+timing ECO keeps the tree's cells and connections, which sign-off's ``frozen``
+table compares, but not its wires: each round clears the wire of every net
+that is not special and routes the block again in detail, the clock nets
+among them (23,332 nets rerouted in the ``frozen`` row of pass 40), and the
+metal ECO of revision B routes the 14 clock-trunk nets again. The chip team
+balances the demodulator's and the deframer's trees against the block's
+insertion, so each rerouted tree moves the figures that they balance to.
+
+This is listed as a miss (``clock_wires`` in ``signoff/pending``).
+Release 2.0 stays the release, with these figures from pass 40
+(``checks/clock_tree.tcl``, functional mode, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Insertion
+     - Skew
+   * - base, 8.8 ns
+     - 2.112 to 2.438 ns
+     - 0.326 ns
+   * - timing ECO, 8.5 ns
+     - 2.111 to 2.434 ns
+     - 0.322 ns
+   * - revision B, 8.5 ns
+     - 2.116 to 2.434 ns
+     - 0.319 ns
+
+Check
+-----
+
+``checks/clock_wires.tcl`` reads the clock nets of two databases (the clock
+ports' nets and every net that a clock buffer, inverter or clock gate
+drives) and compares the wire shapes of each. A net that differs fails the
+check, unless every differing shape lies within 2 um of the clock pin of a
+sink that the ECO resized or moved, and then the check names the net and the
+sink. ``make signoff`` runs it on the timing ECO against the base and on
+revision B against the timing ECO. It ends ``failed (...)`` with exit 1 on a
+judged miss, and ``FAIL, cannot check`` with exit 2 where a database cannot
+be read or holds no clock port.
+
+On the flow of release 2.0, one timing ECO round at 8.5 ns (6 threads) on a
+routed base of the same netlist built in this session::
+
+    round    period  setup_ns     tns_ns failing  hold_slow  hold_fast limits  touched
+    base       8.50    -0.849       -2.0       5      0.017     -0.058      4        0
+    round1     8.50     0.006        0.0       0      0.078      0.033      0      174
+    clock_wires: 1526 clock nets, 932 identical
+    clock_wires: failed (594 of 1526 clock nets differ from the base)
+
+The insertion at slow went from 2.110 to 2.437 ns (skew 0.327 ns) on that
+base to 2.106 to 2.447 ns (skew 0.341 ns) after the round. The check passed
+on two copies of the same database and stopped with exit 2 on a missing
+database. The allowance at a changed sink was not exercised: no run so far
+moved or resized a clock sink.
+
+Why the wires are cleared
+-------------------------
+
+The router reads a stored wire back at the default width of its layer and
+ignores the wire's non-default rule. The trunk's wires are 0.40 um wide on
+Metal2 to Metal5, and read back at 0.20 um the router leaves their pins open
+(DRT-0206). Routing only the changed nets on a stored block left 9 clock nets
+open in pass 28, and the metal ECO still routes the trunk again for this
+reason. The round therefore clears every signal wire.
+
+A second cause showed in the trials below: the antenna repair's incremental
+global route rips up nets that it did not repair and clears their wires, 36
+clock nets in one round, none of whose cells had moved.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Attempt
+     - Result
+   * - clock nets made special nets for each detailed route, their wires
+       copied as special wires (gcd example of OpenROAD-flow-scripts)
+     - the route completed, then the router stopped with DRT-0300
+       (preferred access point not found) as it wrote the access points back
+   * - the same with the clock pins let go for the route
+     - the router crashed in the same step (``dbITerm::setAccessPoint``)
+   * - each clock net given a fixed wire for each detailed route, every shape
+       of its own wire written as a rectangle, and its own wire given back
+       after the route; copies of the clock wires, with the cells on clock
+       nets held, around each antenna repair and incremental global route;
+       a resized clock sink held in place or sized back (pass 41)
+     - clock wires kept exactly: 1,526 of 1,526 nets identical from the
+       routed base to its final database, and in a trial round. But the
+       router did not route round the fixed rectangles. It reported no
+       marker, and sign-off found the other nets' wires over the clock wires
+
+Pass 41 ran ``make -j3 signoff`` in the working tree with the third attempt,
+from the routed base on (the databases up to the global route came from an
+earlier make of the same files). The routed base met 8.8 ns after one round
+(+0.054 ns), and the timing ECO met 8.5 ns in one round on a fresh global
+route (+0.066 ns). The base's sign-off failed::
+
+    FAIL  routing      4 of 15 items passed
+            fail shorts: 9989 shorts: _02387_ to clock_trunk_2_net on Metal2 at 14.880 559.700 um, ...
+    FAIL  lvs          11 of 12 items passed
+            fail shorts: 350 shorts: ...
+    FAIL  drc          3 of 8 items passed
+            fail rule/M2.b: 1380 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' ...
+    SIGNOFF FAIL sctcm_dec (not signed off): 26 passed; failed: routing, drc, lvs, record
+
+The run was stopped there, and the flow went back to that of release 2.0.
+The trial rounds' figures above (36 clock nets cleared by the antenna repair,
+then 1,526 kept) came from the same attempt and carry the same shorts.
+
+Not tried
+---------
+
+* Clock wires stored as ``FIXED`` wires in their own path form, which the
+  router reads as it reads routed wires and neither rips up nor writes back,
+  with the trunk's full width held by obstructions over its shapes.
+* Giving the router the trunk's non-default rule on read-back.

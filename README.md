@@ -18,7 +18,7 @@ on each database, and ended with exit 0 (`runs/release-2.0.rst`). Each
 worker's datapath lies in one region that both its window banks face, with
 the symbol channels kept to their pin strips (`runs/arrangements.rst`).
 
-**All three revisions of release 2.0 sign off.** In the run itself the base
+**The sign-off command passes on all three revisions of release 2.0.** In the run itself the base
 gives SIGNOFF PASS at 8.8 ns (setup +0.455 ns after three routed repair
 rounds, hold met, DRC, LVS and antennas clean), the timing ECO gives SIGNOFF
 PASS at 8.5 ns (setup +0.292 ns, 0.02% of cells touched,
@@ -55,10 +55,23 @@ RTL (`runs/verification.rst`). 19, 96 and 105 still survive the mutant check,
 which simulates a flat design in which no register keeps its name, and their
 proofs stay undecided.
 
-One target of the project is missed: the recursion loops are not compact. No
-loop keeps its cells within 200 by 200 um (`checks/loop_box.tcl`), although
-every revision meets timing with them. The miss stands in `signoff/pending`,
-and `make signoff` prints it as a listed failure.
+Two targets of the project are missed, so the release is not signed off in
+full although the sign-off command passes on every revision. The recursion
+loops are not compact: no loop keeps its cells within 200 by 200 um
+(`checks/loop_box.tcl`), although every revision meets timing with them. And
+the ECOs do not keep the clock tree's wires, which the specification freezes
+with the rest of the tree. Each timing ECO round routes every signal net
+again in detail, the clock nets among them, and the metal ECO routes the 14
+clock-trunk nets again, because the router cannot read the trunk's wide
+wires back. The tree's cells and connections stay as they were, but its
+insertion moves a little with each revision (table below, and
+`runs/clock-wiring.rst` for the three attempts to keep the wires).
+`checks/clock_wires.tcl` compares the clock wires of each ECO with those of
+the database that it started from. It is newer than release 2.0 and did not
+run in pass 40; on one timing ECO round of the same flow on a routed base of
+the same netlist it failed with 594 of 1,526 clock nets changed. Both misses
+stand in `signoff/pending`, and `make signoff` prints them as listed
+failures.
 
 Releases 1.1 to 1.4 (`c29085e`, `bcdfc63`, `79ed856` and `389099c`, passes 34
 to 37) are recorded in `runs/release-1.1.rst` to `runs/release-1.4.rst`.
@@ -89,7 +102,7 @@ in the same run, and from the flow's logs.
 | Setup, slow corner | no negative slack | +0.455 ns | +0.292 ns | +0.292 ns |
 | Hold, every corner | no negative slack | met (+0.048 ns, sign-off) | met (+0.048 ns) | met (+0.044 ns) |
 | Setup at 8.5 ns on the base | for the ECO | +0.155 ns, extracted (`build/eco/rounds.txt`) | | |
-| Clock insertion, slow corner | at most 3.0 ns | 2.112 to 2.438 ns (`checks/clock_tree.tcl`) | 2.111 to 2.434 ns | 2.116 to 2.434 ns |
+| Clock insertion, slow corner | at most 3.0 ns | 2.112 to 2.438 ns (`checks/clock_tree.tcl`) | 2.111 to 2.434 ns (clock nets routed again) | 2.116 to 2.434 ns (trunk routed again) |
 | Clock skew, slow corner | at most 0.6 ns | 0.326 ns (flip-flop and SRAM pins) | 0.322 ns | 0.319 ns |
 | Clock-pin slew | at most 150 ps at typical | no pin over | no pin over | no pin over |
 | Slew, capacitance, fanout | within the limits | within (worst slew 0.455 of 0.595 ns) | within | within |
@@ -104,6 +117,7 @@ in the same run, and from the flow's logs.
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed |
 | Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS (design's bench alone: 28 of 30, 17 of 20) | SIGNOFF PASS (the same) | SIGNOFF PASS (the same) |
 | Recursion loop boxes | 200 x 200 um, no macro inside | 237 x 91 to 383 x 53 um, one over a macro | same | same |
+| Clock tree frozen in the ECOs | cells, connections and wires | | cells and connections kept, wires not (`frozen` passes, 23,332 nets routed again) | cells and connections kept, 14 trunk nets routed again |
 
 `checks/run_all.sh` passes all ten of the project's checks on each revision
 in the run: the four-state reset simulation on the RTL, the synthesized and
@@ -177,7 +191,9 @@ and `make spares` lists every spare cell of each revision's final database
 command on `signoff/sctcm_dec.toml`, `signoff/sctcm_dec_eco.toml` and
 `signoff/sctcm_dec_meco.toml`, each as soon as its revision is built (run it
 as `make -j3 signoff`; logs in `build/signoff/`), the floorplan
-check on the three databases, the mask list and the spare listings, the recursion loop boxes (`checks/loop_box.tcl`) on
+check on the three databases, the mask list and the spare listings, the
+clock wires of each ECO against the database that it started from
+(`checks/clock_wires.tcl`), the recursion loop boxes (`checks/loop_box.tcl`) on
 the placed, globally routed and final databases, and `checks/run_all.sh` on
 each revision, the project's own checks of what the command does not measure
 (reset simulation in four states, scan shift through every chain, clock
