@@ -115,10 +115,47 @@ The run was stopped there, and the flow went back to that of release 2.0.
 The trial rounds' figures above (36 clock nets cleared by the antenna repair,
 then 1,526 kept) came from the same attempt and carry the same shorts.
 
-Not tried
----------
+Fixed wires in path form (trial, not in the flow)
+-------------------------------------------------
 
-* Clock wires stored as ``FIXED`` wires in their own path form, which the
-  router reads as it reads routed wires and neither rips up nor writes back,
-  with the trunk's full width held by obstructions over its shapes.
-* Giving the router the trunk's non-default rule on read-back.
+A fourth way copies each clock wire opcode by opcode into a ``FIXED`` wire
+of the same paths, points and vias, which the router reads as it reads a
+routed wire and neither rips up nor writes back. The patch rectangles of
+the wires (5,923 in the clock nets of pass 41's base) are left out of the
+copy, because the wire decoder's rectangle cannot be read from Tcl. On the
+gcd example a geometric overlap check between the clock wires and every
+other wire found no short after a route of every other net (the rectangle
+form gave 154 there).
+
+One round on the real block, at 8.3 ns on a fresh global route (7 threads),
+on the routed database of the round of the release 2.0 flow above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - clock wires (``checks/clock_wires.tcl``)
+     - PASS, 1,526 of 1,526 identical
+   * - router markers, antenna nets
+     - 0, 0 (66 clock nets given back the wires that the antenna repair's
+       global route cleared)
+   * - timing after the round
+     - +0.029 ns at 8.3 ns, 159 cells touched
+   * - overlaps of other wires with clock wires (geometric check)
+     - one spot: net ``_06607_`` runs a Metal2 segment and a via over a
+       Metal2 segment of ``clknet_0_clock_writer_tap_0_net`` at (494.78,
+       886.52) um, which the router did not report; 0 on the database
+       before the round
+   * - other segments within 0.21 um of the 14 trunk nets' shapes
+     - none (the trunk is read at the default width in this form, so the
+       router does not hold its spacing)
+
+Not done
+--------
+
+* Finding why the router put ``_06607_`` over a fixed clock segment in the
+  trial above, and writing the patch rectangles into the fixed copy.
+* Holding the trunk's full width, for instance by obstructions over its
+  shapes, since the router reads the fixed trunk wires at the default width.
+* A full layout of the three revisions with the fourth way, and sign-off.

@@ -65,7 +65,7 @@ again in detail, the clock nets among them, and the metal ECO routes the 14
 clock-trunk nets again, because the router cannot read the trunk's wide
 wires back. The tree's cells and connections stay as they were, but its
 insertion moves a little with each revision (table below, and
-`runs/clock-wiring.rst` for the three attempts to keep the wires).
+`runs/clock-wiring.rst` for the attempts to keep the wires).
 `checks/clock_wires.tcl` compares the clock wires of each ECO with those of
 the database that it started from. It is newer than release 2.0 and did not
 run in pass 40; on one timing ECO round of the same flow on a routed base of
