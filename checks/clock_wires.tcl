@@ -16,7 +16,9 @@ proc clock_tree_cell {inst} {
 
 # Read the clock nets of one database: the clock ports' nets and every net that a clock
 # buffer, inverter or clock gate drives. Each net gets its wire shapes, in sorted order, and
-# the master, place and orientation of each cell on it with the box of its pin.
+# the master, place and orientation of each cell on it with the box of its pin. The path
+# iterator returns segments and vias but not a wire's patch rectangles, so those are not
+# compared.
 proc clock_wiring {path} {
   if {![file readable $path]} {
     fail "cannot read $path"

@@ -151,6 +151,12 @@ on the routed database of the round of the release 2.0 flow above:
      - none (the trunk is read at the default width in this form, so the
        router does not hold its spacing)
 
+The copy reproduces the path shapes of every clock wire exactly, except the
+widths of the 13 trunk nets in that database that carry the non-default rule
+(102 shapes), by the path iterator of the wire database. The same iterator
+does not return the patch rectangles, so ``checks/clock_wires.tcl`` does not
+compare them either.
+
 Not done
 --------
 
@@ -159,3 +165,4 @@ Not done
 * Holding the trunk's full width, for instance by obstructions over its
   shapes, since the router reads the fixed trunk wires at the default width.
 * A full layout of the three revisions with the fourth way, and sign-off.
+* A comparison of the patch rectangles in ``checks/clock_wires.tcl``.
