@@ -17,8 +17,49 @@ proc clock_tree_cell {inst} {
 # Read the clock nets of one database: the clock ports' nets and every net that a clock
 # buffer, inverter or clock gate drives. Each net gets its wire shapes, in sorted order, and
 # the master, place and orientation of each cell on it with the box of its pin. The path
-# iterator returns segments and vias but not a wire's patch rectangles, so those are not
-# compared.
+# iterator returns segments and vias but not a wire's patch rectangles, so each patch is
+# read from the wire's code: the point before it and its four offsets in the wire's data.
+proc patches {wire} {
+  set data_index {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend data_index $index
+    }
+  }
+  set rects {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  while {[set code [$decoder next]] != 12} {
+    switch $code {
+      0 - 1 {
+        set layer [[$decoder getLayer] getName]
+        set point {}
+      }
+      4 {
+        set point [$decoder getPoint]
+      }
+      5 {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      }
+      8 {
+        set index [lindex $data_index [llength $rects]]
+        if {$point eq {} || $index eq {}} {
+          fail "patch rectangle without a point in [[$wire getNet] getName]"
+        }
+        lassign $point x y
+        set offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+        lappend rects [list patch_$layer [expr {$x + [lindex $offsets 0]}] [expr {$y + [lindex $offsets 1]}] \
+          [expr {$x + [lindex $offsets 2]}] [expr {$y + [lindex $offsets 3]}]]
+      }
+    }
+  }
+  if {[llength $rects] != [llength $data_index]} {
+    fail "[llength $data_index] patch codes but [llength $rects] patches in [[$wire getNet] getName]"
+  }
+  return $rects
+}
+
 proc clock_wiring {path} {
   if {![file readable $path]} {
     fail "cannot read $path"
@@ -67,6 +108,7 @@ proc clock_wiring {path} {
           lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
+      lappend shapes {*}[patches $wire]
     }
     set sinks [dict create]
     foreach iterm [$net getITerms] {

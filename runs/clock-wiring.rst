@@ -35,7 +35,9 @@ Check
 
 ``checks/clock_wires.tcl`` reads the clock nets of two databases (the clock
 ports' nets and every net that a clock buffer, inverter or clock gate
-drives) and compares the wire shapes of each. A net that differs fails the
+drives) and compares the wire shapes of each: segments and vias from the
+path iterator of the wire database, and patch rectangles from the wire's own
+code, which that iterator skips. A net that differs fails the
 check, unless every differing shape lies within 2 um of the clock pin of a
 sink that the ECO resized or moved, and then the check names the net and the
 sink. ``make signoff`` runs it on the timing ECO against the base and on
@@ -57,6 +59,15 @@ base to 2.106 to 2.447 ns (skew 0.341 ns) after the round. The check passed
 on two copies of the same database and stopped with exit 2 on a missing
 database. The allowance at a changed sink was not exercised: no run so far
 moved or resized a clock sink.
+
+The check first compared path shapes only. To see it fail on patches, a copy
+of pass 42's routed base (``8_2_routed.odb``) was written with the wire of
+``clknet_0_hclk`` encoded again without its patch rectangles. The former
+check passed on that copy, and the current one fails::
+
+    clock_wires: 1526 clock nets, 1525 identical
+    clock_wires: differs: clknet_0_hclk (7 shapes away from any changed sink pin)
+    clock_wires: failed (1 of 1526 clock nets differ from the base)
 
 Why the wires are cleared
 -------------------------
@@ -153,9 +164,7 @@ on the routed database of the round of the release 2.0 flow above:
 
 The copy reproduces the path shapes of every clock wire exactly, except the
 widths of the 13 trunk nets in that database that carry the non-default rule
-(102 shapes), by the path iterator of the wire database. The same iterator
-does not return the patch rectangles, so ``checks/clock_wires.tcl`` does not
-compare them either.
+(102 shapes), by the path iterator of the wire database.
 
 Not done
 --------
@@ -165,4 +174,3 @@ Not done
 * Holding the trunk's full width, for instance by obstructions over its
   shapes, since the router reads the fixed trunk wires at the default width.
 * A full layout of the three revisions with the fourth way, and sign-off.
-* A comparison of the patch rectangles in ``checks/clock_wires.tcl``.
