@@ -1,6 +1,7 @@
 # Metal-only ECO of sctcm_dec to revision B
 source [file dirname [info script]]/load.tcl
 source $flow_dir/repair_round.tcl
+source $flow_dir/clock_freeze.tcl
 set ::clock_tree_built 1
 load_stage $::env(MECO_BASE)
 set out $::env(MECO_OUT)
@@ -126,6 +127,10 @@ proc take_spare {kind x y} {
   return $best
 }
 
+# Hold every clock net's wire as a fixed copy, so that the router leaves the tree as the timing
+# ECO left it.
+hold_clock_wires
+
 # Start the global router from the stored guides, so that only the changed nets move.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustment {
@@ -196,18 +201,9 @@ dict for {patch gates} $patches {
 }
 
 # Clear the wires of every net whose pins changed, and route them again, globally on the
-# stored guides and then in detail. The router cannot read back the wires of the clock trunk's
-# nets, which carry a non-default rule: it leaves pins of clock_worker_0_drive_net and
-# clock_trunk_2_net unvisited and stops (DRT-0206), so those 14 nets are routed again too.
+# stored guides and then in detail.
 set touched [lsort -unique $touched]
-set trunk {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk $net
-  }
-}
-puts $report "trunk nets routed again: [llength $trunk]"
-foreach net [lsort -unique [concat $touched $trunk]] {
+foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -262,6 +258,7 @@ for {set round 1} {$round <= 2 && $antenna > 0} {incr round} {
 }
 set touched [lsort -unique $touched]
 set markers [router_markers $out/meco.drt_violations.rpt]
+release_clock_wires
 global_connect
 
 # Count the signal nets left without wires. The router reports an open net only as a warning
