@@ -29,9 +29,9 @@ proc net_pin_names {net} {
 # Write a fixed copy of a stored wire on a net, path by path and point by point, so that the
 # router reads the same segments, vias and patches, with the same end points, as from the
 # wire itself. A patch's four offsets are read from the wire's data, because the decoder's
-# rectangle call cannot be used from Tcl. The copy leaves out the trunk's rule: the router
-# reads every stored segment at the default width anyway, and keeps the rule's wider spacing
-# from the net, which carries the rule still.
+# rectangle call cannot be used from Tcl. The copy leaves out the trunk's rule, because the
+# router reads every stored segment at the default width anyway. So the router does not see
+# the trunk's full 0.40 um width, and sign-off's DRC judges the spacing to it.
 proc write_fixed_copy {net wire} {
   set patch_codes {}
   for {set index 0} {$index < [$wire length]} {incr index} {
