@@ -239,10 +239,11 @@ proc clock_metal2_bins {} {
 }
 
 # Find the cells among those given whose pins a held clock wire covers on Metal2, so that no
-# via from the pin can reach Metal2 at the spacing that the layer needs. A hold buffer that
+# via from the pin can reach Metal2 at the spacing that the layer needs, or with partly set,
+# whose pins a clock wire comes near at all. A hold buffer that
 # the legalizer put under a clock wire got a via over the wire, and the router could not
 # clear that short (trial round on pass 42's routed base, net addr_q[5] of symbol bank 0).
-proc clock_covered_cells {names bins} {
+proc clock_covered_cells {names bins {partly 0}} {
   set block [ord::get_db_block]
   set reach [expr {[[[[ord::get_db] getTech] findLayer Metal2] getSpacing] + 145}]
   set covered {}
@@ -250,7 +251,8 @@ proc clock_covered_cells {names bins} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$iterm getSigType] ni {SIGNAL CLOCK} || $net eq "NULL" || [dict exists $::clock_wire_hold [$net getName]]} continue
       lassign [box_list [$iterm getBBox]] x1 y1 x2 y2
       set blocked {}
       for {set column [expr {($x1 - $reach) / 10000}]} {$column <= ($x2 + $reach) / 10000} {incr column} {
@@ -267,7 +269,7 @@ proc clock_covered_cells {names bins} {
         if {$low > $free} break
         set free [expr {max($free, $high)}]
       }
-      if {$free >= $x2} {
+      if {$free >= $x2 || ($partly && [llength $blocked] > 0)} {
         lappend covered $name
         break
       }

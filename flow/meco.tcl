@@ -113,7 +113,7 @@ proc take_spare {kind x y} {
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp "^spare_.*_${kind}_\\d+$" [$inst getName]]} continue
-    if {![spare_free $inst]} continue
+    if {![spare_free $inst] || [$inst getName] in $::clock_near_spares} continue
     lassign [inst_xy $inst] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
@@ -128,8 +128,18 @@ proc take_spare {kind x y} {
 }
 
 # Hold every clock net's wire as a fixed copy, so that the router leaves the tree as the timing
-# ECO left it.
+# ECO left it. A spare with a pin near a clock wire is not taken: the and2 spare of the AHB
+# cluster at x 1,415 um had its output beside a leaf wire of hclk, and the router could not
+# clear the spacing to the held wire (trial of pass 43's metal ECO).
 hold_clock_wires
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [$inst getName]
+  }
+}
+set clock_near_spares [clock_covered_cells $spares [clock_metal2_bins] 1]
+puts "meco: [llength $clock_near_spares] of [llength $spares] spares have a pin near a clock wire"
 
 # Start the global router from the stored guides, so that only the changed nets move.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
