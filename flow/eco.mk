@@ -3,8 +3,7 @@
 ECO_OUT := build/eco
 ECO_VIEWS_OUT := build/eco_views
 ECO_PERIOD := 8.5
-# Each round routes every signal net but the clock nets again in detail and takes about 25
-# minutes on 8 threads.
+# Each round routes every signal net again in detail and takes about 25 minutes on 8 threads.
 # Rounds stop when timing is met or a round gains nothing. One round left pass 35's ECO at
 # -0.034 ns on one endpoint, so make signoff allows three.
 ECO_ROUNDS := 3
@@ -19,7 +18,7 @@ eco: $(ECO_OUT)/final.gds $(ECO_OUT)/budget.rpt
 eco-budget: $(ECO_OUT)/budget.rpt
 eco-views: $(ECO_VIEWS_OUT)/views.done
 
-$(ECO_OUT)/eco.inputs: flow/eco.mk flow/eco.tcl flow/repair_round.tcl flow/clock_freeze.tcl flow/eco_round.tcl flow/fill.tcl flow/extract.tcl $(COMMON) $(FLOW_OUT)/final.odb FORCE
+$(ECO_OUT)/eco.inputs: flow/eco.mk flow/eco.tcl flow/repair_round.tcl flow/round.tcl flow/fill.tcl flow/extract.tcl $(COMMON) $(FLOW_OUT)/final.odb FORCE
 	@mkdir -p $(ECO_OUT)
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 

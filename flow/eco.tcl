@@ -1,7 +1,6 @@
 # Timing ECO of sctcm_dec at 8.5 ns
 source [file dirname [info script]]/load.tcl
 source $flow_dir/repair_round.tcl
-source $flow_dir/clock_freeze.tcl
 set ::clock_tree_built 1
 set out $::env(ECO_OUT)
 set round_limit $::env(ECO_ROUNDS)
@@ -64,13 +63,12 @@ set previous $figures
 # the whole block, and so is a round that leaves router markers. A round whose routes fail
 # both ways is dropped.
 # Rounds that routed only the changed nets in detail, on the block written as DEF, left clock
-# nets open (pass 28: 9 nets), so every signal net is routed in detail again, except the clock
-# nets. They keep the base's wires, held as fixed copies, because the tree is frozen.
+# nets open (pass 28: 9 nets), so every signal net is routed in detail again.
 set database $out/base.odb
 for {set round 1} {$round <= $round_limit} {incr round} {
   set figures ""
   foreach route {incremental full} {
-    if {[catch {frozen_clock_round_outside "eco round $round" $database $out/round_$round $reference $route} result]} {
+    if {[catch {repair_round_outside "eco round $round" $database $out/round_$round $reference $route} result]} {
       puts "eco: round $round with the $route global route failed ($result)"
     } elseif {[dict get $result markers] > 0} {
       puts "eco: round $round with the $route global route left [dict get $result markers] router markers"

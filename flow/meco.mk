@@ -24,7 +24,7 @@ $(REVB_OUT)/synth.v: $(REVB_OUT)/synth.inputs
 
 # Patch revision B onto spare cells of the timing ECO's final database, and route only the
 # changed nets.
-$(MECO_OUT)/meco.inputs: flow/meco.mk flow/meco.tcl flow/repair_round.tcl flow/clock_freeze.tcl flow/extract.tcl $(COMMON) $(ECO_OUT)/final.odb FORCE
+$(MECO_OUT)/meco.inputs: flow/meco.mk flow/meco.tcl flow/repair_round.tcl flow/extract.tcl $(COMMON) $(ECO_OUT)/final.odb FORCE
 	@mkdir -p $(MECO_OUT)
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 

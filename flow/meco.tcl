@@ -1,7 +1,6 @@
 # Metal-only ECO of sctcm_dec to revision B
 source [file dirname [info script]]/load.tcl
 source $flow_dir/repair_round.tcl
-source $flow_dir/clock_freeze.tcl
 set ::clock_tree_built 1
 load_stage $::env(MECO_BASE)
 set out $::env(MECO_OUT)
@@ -113,7 +112,7 @@ proc take_spare {kind x y} {
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp "^spare_.*_${kind}_\\d+$" [$inst getName]]} continue
-    if {![spare_free $inst] || [$inst getName] in $::clock_near_spares} continue
+    if {![spare_free $inst]} continue
     lassign [inst_xy $inst] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
@@ -126,20 +125,6 @@ proc take_spare {kind x y} {
   }
   return $best
 }
-
-# Hold every clock net's wire as a fixed copy, so that the router leaves the tree as the timing
-# ECO left it. A spare with a pin near a clock wire is not taken: the and2 spare of the AHB
-# cluster at x 1,415 um had its output beside a leaf wire of hclk, and the router could not
-# clear the spacing to the held wire (trial of pass 43's metal ECO).
-hold_clock_wires
-set spares {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    lappend spares [$inst getName]
-  }
-}
-set clock_near_spares [clock_covered_cells $spares [clock_metal2_bins] 1]
-puts "meco: [llength $clock_near_spares] of [llength $spares] spares have a pin near a clock wire"
 
 # Start the global router from the stored guides, so that only the changed nets move.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
@@ -211,9 +196,18 @@ dict for {patch gates} $patches {
 }
 
 # Clear the wires of every net whose pins changed, and route them again, globally on the
-# stored guides and then in detail.
+# stored guides and then in detail. The router cannot read back the wires of the clock trunk's
+# nets, which carry a non-default rule: it leaves pins of clock_worker_0_drive_net and
+# clock_trunk_2_net unvisited and stops (DRT-0206), so those 14 nets are routed again too.
 set touched [lsort -unique $touched]
-foreach net $touched {
+set trunk {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk $net
+  }
+}
+puts $report "trunk nets routed again: [llength $trunk]"
+foreach net [lsort -unique [concat $touched $trunk]] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -268,7 +262,6 @@ for {set round 1} {$round <= 2 && $antenna > 0} {incr round} {
 }
 set touched [lsort -unique $touched]
 set markers [router_markers $out/meco.drt_violations.rpt]
-release_clock_wires
 global_connect
 
 # Count the signal nets left without wires. The router reports an open net only as a warning
