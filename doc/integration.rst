@@ -80,13 +80,14 @@ Footprint and pins
 ==================
 
 The die is a 1.5:1 rectangle derived from the synthesized cell area,
-2,177.28 x 1,451.52 um in pass 37, the run of release 1.4. The LEF gives the
+2,177.28 x 1,451.52 um in release 2.0. The LEF gives the
 exact size and pin positions. Signals use Metal1 to Metal5 only, and
 TopMetal2 over the block belongs to the chip. Every signal pin is 0.20 um
 wide and 0.72 um deep on the die edge.
 
-The table below is read from the floorplan database of pass 37, whose pins
-the later stages keep. Positions are in um from the lower-left corner of the
+The table below is read from the floorplan database of pass 42, which built
+release 2.0's base again with the same figures, and whose pins the later
+stages keep. Positions are in um from the lower-left corner of the
 block, along the edge.
 
 .. list-table:: Pin map
@@ -215,7 +216,9 @@ revision. They come from
 ``build/meco/final.odb`` for revision B, ``MODE=func``, one run for each
 ``CORNER``) in pass 40, the run of release 2.0 (run record Release 2.0,
 section Project checks). That run measured every corner, and its record keeps
-the insertion at the slow corner only.
+the insertion at the slow corner only. The base's typical and fast figures
+come from pass 42, which built release 2.0's base again with pass 40's
+figures at the slow corner (run record Passes 42 and 43).
 
 .. list-table:: dec_clk insertion delay (ns), functional mode, release 2.0
    :header-rows: 1
@@ -230,11 +233,11 @@ the insertion at the slow corner only.
      - 2.111 to 2.434
      - 2.116 to 2.434
    * - typical
-     - not recorded
+     - 1.397 to 1.658
      - not recorded
      - not recorded
    * - fast
-     - not recorded
+     - 0.993 to 1.216
      - not recorded
      - not recorded
 

@@ -1251,7 +1251,10 @@ stored wire back at the default width and leaves the pins of the trunk's
 for the same reason. The insertion therefore moves a little from revision to
 revision. In release 2.0 it is 2.112 to 2.438 ns (skew 0.326 ns) on the base,
 2.111 to 2.434 ns (0.322 ns) on the timing ECO and 2.116 to 2.434 ns
-(0.319 ns) on revision B, at the slow corner. ``checks/clock_wires.tcl``, run
+(0.319 ns) on revision B, at the slow corner. Holding the clock wires as
+fixed copies through both ECOs kept every wire but let the router come too
+close to a trunk wire, which it reads at the default width, and sign-off
+failed on that spacing (run record Passes 42 and 43). ``checks/clock_wires.tcl``, run
 by ``make signoff``, compares the clock wires of the timing ECO with the
 base's and those of revision B with the timing ECO's, and fails where a net
 differs other than beside the clock pin of a sink that the ECO resized or

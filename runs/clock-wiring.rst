@@ -2,17 +2,15 @@ Clock wiring through the ECOs
 =============================
 
 The specification freezes the clock tree in the timing ECO. Release 2.0's
-timing ECO keeps the tree's cells and connections, which sign-off's ``frozen``
-table compares, but not its wires: each round clears the wire of every net
-that is not special and routes the block again in detail, the clock nets
+timing ECO kept the tree's cells and connections, which sign-off's ``frozen``
+table compares, but not its wires: each round cleared the wire of every net
+that is not special and routed the block again in detail, the clock nets
 among them (23,332 nets rerouted in the ``frozen`` row of pass 40), and the
-metal ECO of revision B routes the 14 clock-trunk nets again. The chip team
+metal ECO of revision B routed the 14 clock-trunk nets again. The chip team
 balances the demodulator's and the deframer's trees against the block's
-insertion, so each rerouted tree moves the figures that they balance to.
-
-This is listed as a miss (``clock_wires`` in ``signoff/pending``).
-Release 2.0 stays the release, with these figures from pass 40
-(``checks/clock_tree.tcl``, functional mode, slow corner):
+insertion, so each rerouted tree moved the figures that they balance to.
+Release 2.0 gave these figures in pass 40 (``checks/clock_tree.tcl``,
+functional mode, slow corner):
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +27,12 @@ Release 2.0 stays the release, with these figures from pass 40
    * - revision B, 8.5 ns
      - 2.116 to 2.434 ns
      - 0.319 ns
+
+This stays a listed miss (``clock_wires`` in ``signoff/pending``), and
+release 2.0 stays the release. Holding every clock wire as a fixed copy
+(section Held fixed copies below, passes 42 and 43) kept all 1,526 clock
+nets through both ECOs, but sign-off then failed on one Metal2 spacing to a
+trunk wire, so the ECO scripts went back to release 2.0's.
 
 Check
 -----
@@ -166,11 +170,96 @@ The copy reproduces the path shapes of every clock wire exactly, except the
 widths of the 13 trunk nets in that database that carry the non-default rule
 (102 shapes), by the path iterator of the wire database.
 
+Held fixed copies (passes 42 and 43, not in the flow)
+-----------------------------------------------------
+
+At ``84972c8`` to ``a3cbd28`` each timing ECO round and the metal ECO held
+every clock net's wire (``flow/clock_freeze.tcl`` at those commits). The round takes the routed wire of
+each clock net aside and gives the net a ``FIXED`` copy, written path by path
+with the same points, extensions, vias and patches, so that the router reads
+the same segments as from the wire itself and neither rips the net up nor
+routes it. The cells on clock nets are locked, a resized clock sink goes back
+to its former master unless its outline and clock pin are unchanged, a new or
+resized cell with a pin that a clock wire covers on Metal2 is legalized
+elsewhere, and the copies are written again after each global route that
+clears them. Before the round's database is written, each net gets its own
+wire back. The base's routed rounds stayed as they were.
+
+Three trial rounds at 8.5 ns (6 threads) on the routed base of pass 42
+(``8_2_routed.odb``, before the base's own rounds) led to this form:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Trial
+     - Result
+   * - 1: each shape written as default-width paths with square ends, side
+       by side over the trunk's full width
+     - the router stopped with DRT-0206 on
+       ``clknet_4_4__leaf_clock_worker_0_tap_3_net``. Its connectivity check
+       joins segments only where their end points or via points meet, and the
+       square ends had moved the end points off the via points
+   * - 2: copy path by path with the wire's own points (the fourth way above,
+       with the patches)
+     - clock wires kept (1,526 of 1,526), +0.083 ns, 0 markers at the end. But
+       a hold buffer (``hold15144``) had been legalized with its input pin
+       under a Metal2 segment of the same clock net, and the router put the
+       via of ``addr_q[5]`` of symbol bank 0 over that segment. The first
+       detailed route ended with 2 Metal2 shorts, and the route after the
+       antenna repair reported none, so the round took the short as clean
+   * - 3: as trial 2, with new and resized cells kept off pins under clock
+       wires (the buffer was legalized twice before it found a free place)
+     - +0.084 ns, hold +0.092 ns slow and +0.028 ns fast, 186 cells, 0
+       markers, 0 antenna nets; ``checks/clock_wires.tcl`` passes with 1,526
+       of 1,526 clock nets identical
+
+A script written for these trials and not kept in the repository compared
+the shapes of every other net with the clock shapes, patches included. It
+found the short of trial 2 and, on trial 3, no overlap and no shape closer
+than 0.21 um. Trial 1 stopped before it could be measured.
+
+Pass 43 (``pass-43.rst``) laid out both ECOs this way on pass 42's base, a
+rebuild of release 2.0's base. The timing ECO met 8.5 ns in one round
+(+0.174 ns, 17 cells), the metal ECO routed clean once it left out the
+spares with a pin near a clock wire, and ``checks/clock_wires.tcl`` passed
+on both, 1,526 of 1,526 clock nets identical. Sign-off failed routing and
+DRC on both revisions at one place, a Metal2 spacing (M2.b) between
+``clock_trunk_1_net`` and ``beta_store[1][192]`` of worker 1 at (27.07,
+485.75) um, where the router had taken the trunk's fixed copy at the default
+width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release 2.0 (pass 40), insertion and skew at slow
+     - Pass 43, insertion and skew at slow
+   * - base
+     - 2.112 to 2.438 ns, 0.326 ns
+     - 2.112 to 2.438 ns, 0.326 ns (pass 42)
+   * - timing ECO
+     - 2.111 to 2.434 ns, 0.322 ns
+     - 2.116 to 2.438 ns, 0.322 ns
+   * - revision B
+     - 2.116 to 2.434 ns, 0.319 ns
+     - 2.118 to 2.438 ns, 0.320 ns
+
 Not done
 --------
 
-* Finding why the router put ``_06607_`` over a fixed clock segment in the
-  trial above, and writing the patch rectangles into the fixed copy.
-* Holding the trunk's full width, for instance by obstructions over its
-  shapes, since the router reads the fixed trunk wires at the default width.
-* A full layout of the three revisions with the fourth way, and sign-off.
+* Tracing the overlap of ``_06607_`` in the fourth way's trial. Trial 2
+  above shows one way in which such an overlap comes about, a pin under a
+  fixed clock wire, but that trial's database was not kept.
+* Holding the trunk's full width and its 0.42 um spacing for the nets that
+  an ECO routes again, which is what pass 43 failed on. The router reads the
+  fixed trunk wires at the default width. In trial 3 another net came within
+  0.216 um of a trunk wire (0.275 um on the base), and in pass 43 one came
+  within the 0.21 um minimum. Routing obstructions over the trunk's outer
+  strips were not tried.
+* A check of shorts and spacing to the held wires inside the flow. The router's last
+  report can miss a short that an earlier route of the same round reported
+  (trial 2), so the flow relies on the rule for covered pins and on
+  sign-off's routing, DRC and LVS checks.
+* The allowance of ``checks/clock_wires.tcl`` at a changed sink is still not
+  exercised: no run has moved or resized a clock sink.

@@ -588,6 +588,33 @@ placement. Pass 2 is the first routed layout: its detailed route ended with
      - 0
      - +0.520 after repair; routed base +0.054 after one round; ECO +0.066 at 8.5 ns after one round on a fresh global route; base sign-off failed on 9,989 shorts of other nets over the clock wires
      - not read
+   * - pass 42
+     - ``3c7d3b3`` (release 2.0's flow), ``make -j3 signoff`` in a clean checkout
+     - GDS, views and sign-off of the base; the timing ECO stopped in its first round
+     - 41,178
+     - +0.660 / 0
+     - +0.050
+     - 0
+     - routed base -0.294, +0.266, then +0.455 after three rounds (pass 40's figures); base SIGNOFF PASS
+     - 59%
+   * - pass 43a
+     - ``84972c8``, clock wires held in both ECOs, ``make -j3 signoff`` on pass 42's base
+     - timing ECO; metal ECO stopped on one router marker
+     - 41,178
+     - +0.660 / 0
+     - +0.050
+     - 0
+     - ECO +0.174 at 8.5 ns after one round, 0.03%; metal ECO one Metal2 spacing marker to an hclk leaf wire
+     - 59%
+   * - pass 43
+     - ``a3cbd28``, as pass 43a with no spare near a clock wire, ``make -j3 signoff`` on pass 42's base
+     - GDS, views, timing ECO, metal ECO and sign-off of the three revisions
+     - 41,178
+     - +0.660 / 0
+     - +0.050
+     - 0
+     - ECO +0.174 at 8.5 ns after one round, 0.03%; metal ECO +0.174; clock wires kept; ECO and revision B sign-off failed on one Metal2 spacing to a trunk wire
+     - 59%
    * - trials tport, tcap, tboth
      - pass 35's power-grid database (``bcdfc63``), one placement rule or both taken out
      - global route
@@ -603,7 +630,7 @@ routes and the floorplan change (runs 2 to 5) in ``floorplan-global-route.rst``,
 the register copies that followed (runs 6 and 7) in ``register-copies.rst``,
 the first pass to GDS and sign-off in ``first-full-pass.rst``, passes 3 to 5
 in ``routed-repair.rst`` with the wire model in ``wire-model.rst``, passes 7 to
-11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 22 in ``placement-crossings.rst``, passes 25a to 27 in ``backward-loop.rst``, runs 28a to 28d and the ECO rounds that keep the other wires in ``thread-count.rst``, pass 28 in ``pass-28.rst``, passes 30 and 31 (release 1.0) in ``release-1.0.rst``, the macro arrangement trials in ``arrangements.rst``, the placement rule trials in ``placement-rules.rst``, passes 32 to 34 (release 1.1) in ``release-1.1.rst``, pass 35 (release 1.2) in ``release-1.2.rst``, pass 36 (release 1.3) in ``release-1.3.rst``, pass 37 (release 1.4) in ``release-1.4.rst``, passes 38a and 38 with the spare cells and the metal ECO in ``metal-eco.rst``, passes 39 and 40 (release 2.0) in ``release-2.0.rst``, pass 41 and the clock wires of the ECOs in ``clock-wiring.rst``, the repeatability of the flow in ``repeatability.rst``, pass 22's ECO in ``eco-pass22.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
+11 in ``south-channel.rst``, passes 13 to 16 in ``channel-and-tree.rst``, passes 18 to 20 in ``routed-rounds.rst``, passes 21a to 22 in ``placement-crossings.rst``, passes 25a to 27 in ``backward-loop.rst``, runs 28a to 28d and the ECO rounds that keep the other wires in ``thread-count.rst``, pass 28 in ``pass-28.rst``, passes 30 and 31 (release 1.0) in ``release-1.0.rst``, the macro arrangement trials in ``arrangements.rst``, the placement rule trials in ``placement-rules.rst``, passes 32 to 34 (release 1.1) in ``release-1.1.rst``, pass 35 (release 1.2) in ``release-1.2.rst``, pass 36 (release 1.3) in ``release-1.3.rst``, pass 37 (release 1.4) in ``release-1.4.rst``, passes 38a and 38 with the spare cells and the metal ECO in ``metal-eco.rst``, passes 39 and 40 (release 2.0) in ``release-2.0.rst``, pass 41 and the clock wires of the ECOs in ``clock-wiring.rst``, passes 42, 43a and 43 in ``pass-43.rst``, the repeatability of the flow in ``repeatability.rst``, pass 22's ECO in ``eco-pass22.rst``, the 8.5 ns ECO trial in ``eco-trial.rst``, the ECO rounds on pass 15 and pass 20 in
 ``eco-pass15.rst`` and ``eco-pass20.rst``, the
 register names that the ``rtl`` comparison paired wrongly in
 ``rtl-comparison.rst``, the clock check over flip-flop and SRAM pins in

@@ -67,11 +67,16 @@ wires back. The tree's cells and connections stay as they were, but its
 insertion moves a little with each revision (table below, and
 `runs/clock-wiring.rst` for the attempts to keep the wires).
 `checks/clock_wires.tcl` compares the clock wires of each ECO with those of
-the database that it started from. It is newer than release 2.0 and did not
-run in pass 40; on one timing ECO round of the same flow on a routed base of
-the same netlist it failed with 594 of 1,526 clock nets changed. Both misses
-stand in `signoff/pending`, and `make signoff` prints them as listed
-failures.
+the database that it started from, patch rectangles included. It is newer
+than release 2.0 and did not run in pass 40; on one timing ECO round of the
+same flow on a routed base of the same netlist it failed with 594 of 1,526
+clock nets changed. Holding every clock wire as a fixed copy through both
+ECOs (pass 43, `a3cbd28`, on pass 42's rebuild of the same base) kept all
+1,526 clock nets, and the check passed on both, but sign-off then failed on
+one Metal2 spacing between a trunk wire and another net, because the router
+reads the fixed trunk wire at the default width (`runs/pass-43.rst`). So the
+ECO scripts are release 2.0's again. Both misses stand in `signoff/pending`,
+and `make signoff` prints them as listed failures.
 
 Releases 1.1 to 1.4 (`c29085e`, `bcdfc63`, `79ed856` and `389099c`, passes 34
 to 37) are recorded in `runs/release-1.1.rst` to `runs/release-1.4.rst`.
